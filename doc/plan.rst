@@ -1,0 +1,279 @@
+Chipiona-CHOL plan
+==================
+
+Chipiona-CHOL factors a symmetric positive definite matrix of up to 64 states into its lower
+Cholesky factor, in sky130hd at 83.3 MHz (12.0 ns at ss, 1.60 V, 100 C). A matrix of T tile rows
+(T = 1 to 8) is held as T(T+1)/2 lower 8x8 tiles of 16-bit mantissas with one 8-bit exponent each.
+We use the right-looking blocked algorithm. For each tile column k we factor the diagonal tile,
+solve the panel tiles below it and subtract the outer products of the panel from the trailing
+tiles. At T = 8 that is 8 diagonal factorizations, 28 panel solves and 84 trailing updates.
+
+The external behaviour is in the interface specification (Chipiona-CHOL interface). This document
+is the implementation plan: numerics, units, timing of the grid, memories, floorplan and clocking.
+
+Numerics
+--------
+
+The reference model (``model/chol_model.py``) defines every rounding bit. Shifts round half up
+(add half an LSB, then shift right arithmetically). A value that rounds past the largest mantissa
+saturates. The rules are as follows.
+
+Grid task
+~~~~~~~~~
+
+Panel solves and trailing updates are both tile products on the 8x4 MAC grid:
+
+* update (i,j,k): R = align(C(i,j)) - L(i,k) L(j,k)^T
+* panel (i,k): R = A(i,k) W(k)^T, where W(k) = L(k,k)^-1 comes from the diagonal unit
+
+so R[r][c] = sum over m of A[r][m] B[c][m], with B = L(j,k) for an update and B = W(k) for a
+panel. For an update the preload C is aligned to the product scale by s = e(C) - e(A) - e(B). The
+shift is capped at 23, so that the aligned C stays below 2^38 and the sum below 2^39, and the A
+operands are shifted right by the excess over 23 (to zero from 16 on). A shift below -16 is taken
+as -16, which leaves 0 for every 16-bit C. Readout finds the smallest leading sign count L of the
+64 accumulators (40 bits), shifts every accumulator right by 24 - L with rounding (left for a
+negative shift) and saturates to 16 bits. The exponent is e(A) + excess + e(B) + 24 - L, clamped to
+[-127, 127], or -128 when every result is 0.
+
+Diagonal factorization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The diagonal unit works on 25-bit fixed-point factor entries Lam at 2^-16 of the tile scale, after
+making the tile exponent even (an odd exponent doubles the mantissas). Each column c forms the
+pivot d = a[c][c] * 2^32 - sum Lam[c][m]^2 exactly (50 bits). A pivot of zero or below fails the
+factorization at column c. Otherwise the pivot reciprocal is g = floor(2^46 / sqrt(d << z)), with
+z even so that d << z lies in [2^46, 2^48), found one bit at a time from the top (24 bits). The
+column is then Lam[r][c] = round((a[r][c] * 2^32 - sum Lam[r][m] Lam[c][m]) * g / 2^(46 - z/2))
+and Lam[c][c] = round(d * g / 2^(46 - z/2)). The inverse V = Lam^-1 is formed in a small floating
+point format with a 25-bit mantissa: V[r][r] = g 2^(z/2 - 30), and V[r][c] = -V[r][r] sum over m of
+Lam[r][m] V[m][c], where each product is exact, the products are aligned to the largest exponent
+by arithmetic right shifts and summed exactly, and the sum and the final product are each rounded
+once to 25 bits. L(k,k) and W(k) are then block-normalized to 16-bit tiles. The exact sequence is
+``factor_diagonal`` in the model. Because the grid multiplies by W instead of substituting column
+by column, no intermediate value has to fit the tile's scale, which is the overflow of the second
+review's first case.
+
+Units
+-----
+
+============== ========= =====================================================================
+unit           level     job
+============== ========= =====================================================================
+``mac_quad``   partition 4 grid rows by 2 MAC columns, two accumulator sets of 2 x 40 bits per
+                         MAC, a 16-entry preload staging register, readout rounding
+``bank_ctrl``  top       four 512x32 banks, two 256x32 panel buffers, port arbitration, tile
+                         exponents in flops
+``operand_dist`` top     A, B and preload reads on the task schedule, capture at the SRAM pins,
+                         channel registers to the partitions, A shift by the alignment excess
+``write_back`` top       readout control, leading sign count across partitions, rd_shift, a
+                         two-tile write buffer, exponent, bank and panel buffer writes
+``diag_unit``  top       diagonal factorization, pivot reciprocals, W = L^-1
+``task_seq``   top       tile scoreboard, task choice and issue, ``ISSUE_GAP``, buffer release,
+                         failed-pivot stop, done and error
+``stream_if``  top       AXI4-Stream load and unload
+``ring_node``  top, ring 8-bit register ring, setup and status registers, crossings to the core
+============== ========= =====================================================================
+
+``MAC_COLS`` is a constant of ``chol_pkg`` shared by ``chol`` and ``mac_quad`` (value 2).
+
+Memories
+--------
+
+=============================== =================================== ============================
+instance                        macro                               contents
+=============================== =================================== ============================
+``u_bank0`` to ``u_bank3``      sky130_sram_2kbyte_1rw1r_32x512_8   lower tiles in place
+``u_panel0``, ``u_panel1``      sky130_sram_1kbyte_1rw1r_32x256_8   panel k in buffer k mod 2
+=============================== =================================== ============================
+
+Bank b holds rows 2b (bits [15:0]) and 2b+1 (bits [31:16]) of every tile column. Tile (i,j) has
+packed index t = i(i+1)/2 + j, and its column c is at word 8t + c in all four banks, so one read of
+the four banks returns a whole column. A 64-state matrix fills 288 of 512 words.
+
+A panel buffer holds the panel tiles L(i,k), i > k, of one step in slots s = i - k - 1 (0 to 6),
+and W(k) in slot 7. Slot s column m row pair b is at word 32s + 4m + b, with the same packing as
+the banks. Port 0 writes and reads, port 1 reads.
+
+The SRAMs capture address and control at the rising edge and drive read data after the falling
+edge. A read issued in cycle t (address on the pins during t) is captured by flops at the macro's
+data pins at the edge that starts cycle t+2.
+
+Port use:
+
+============ ============================================ =======================================
+port         users                                        rule
+============ ============================================ =======================================
+bank port 1  A reads (even slot cycles), preload reads    fixed by the task schedule
+             (odd slot cycles)
+bank port 0  write_back, diag_unit, stream_if             fixed priority in that order
+panel port 1 B reads                                      fixed by the task schedule
+panel port 0 B reads, then write_back and diag_unit       a B read always wins; a writer waits
+============ ============================================ =======================================
+
+Grid task timing
+----------------
+
+Output column c of a tile (0 to 7) belongs to MAC j = c mod 2 of the partitions in column group
+g = (c div 2) mod 2, as accumulator h = c div 4 of a set, so the partition's local column is
+2h + j. Group 0 is NW (rows 0 to 3) and SW (rows 4 to 7), group 1 is NE and SE. A task occupies a
+16-cycle slot that starts at cycle T. In slot cycle k = 2m + h every MAC multiplies A(r, m) of its
+row by B(c, m) of its column and adds the product into accumulator h. All cycles below are top
+cycles. A pin cycle is the cycle in which the channel register drives the partition pin.
+
+Inside ``mac_quad``, an input at the pins in cycle P is in the input register in P+1 and in the
+MAC operand register in P+2. The multiplier registers hold it in P+3 and P+4, and the
+accumulator holds the sum from P+5. A preload at the pins in P is aligned and held in the staging
+register from P+2. A magnitude request at the pins in R gives ``res_mag`` from R+3, and a read
+request at the pins in Q gives ``res_data`` from Q+3. Both sample the accumulators in R+1 or Q+1.
+
+============================================ =====================================================
+event                                        cycle
+============================================ =====================================================
+A read, column m (bank port 1, word 8t + m)  T + 2m
+B read (m, h), panel ports 0 and 1           T + 2m + h, words 32s + 4m + 2h and 32s + 4m + 2h + 1
+product (m, h) at the partition pins         T + 2m + h + 3 (A sent with h = 0 and held for h = 1)
+first product of accumulator h takes the     T + 7 + h
+staged preload
+set final                                    T + 23
+preload read for the next task, column m     S + 3 + 2m, where S is the cycle in which the next
+of C (bank port 1)                           task was chosen
+preload in the staging register              S + 8 + 2m
+magnitude request at the pins                T + 22 or later
+============================================ =====================================================
+
+The next task is chosen at the start of the current slot (S = T), or in any cycle while the grid
+is idle. Its slot starts at the earliest at S + 16 and at T + 16 + ``ISSUE_GAP``. The preload
+reads therefore always use odd cycles of the current slot, never collide with A reads, and fill
+the staging register before the next task's first products at T' + 7 and T' + 8. The next
+preloads into an entry arrive at T' + 8 or later, after it has been used.
+
+A set is reused two tasks later. Its readout must have sampled the accumulators before the new
+task's first products land (T' + 7). ``write_back`` raises ``set_free`` for a set once its four read
+requests have gone to the channel registers, and a slot on that set starts only with
+``set_free`` set. Back to back this happens at T + 31, one cycle before T' = T + 32.
+
+Readout: ``write_back`` sends a magnitude request to all four partitions, takes the smallest of
+the four ``res_mag`` values L, and sends four read requests (local columns 0 to 3) with
+``rd_shift`` = 24 - L. Each read cycle returns two whole output columns: 4h + j from NW and SW,
+and 4h + 2 + j from NE and SE, for local column 2h + j. A readout starts only when the two-tile write buffer has a free
+tile, so a full write buffer stalls the grid through ``set_free``.
+
+Sequencer
+---------
+
+``task_seq`` keeps for every tile the number of updates written back (0 to 7), whether it is final
+(a factor tile whose writes have all ended) and whether a task on it is in flight. Every tile has
+exactly one next operation:
+
+================================= =============================================================
+state of tile (i,j), u updates    next task and its condition
+================================= =============================================================
+u < j                             update (i,j,u): tiles (i,u) and (j,u) final
+u = j, i > j                      panel (i,j): W(j) written to panel buffer j mod 2
+u = j, i = j                      diagonal j: diagonal unit idle
+================================= =============================================================
+
+A tile must also be loaded and have no task in flight. A grid task that reads panel buffer b is
+not chosen while a write to b is waiting. Among ready grid tasks the one with the lowest
+destination column, then the lowest row, goes first, so the tasks of column k + 1 go ahead of the
+rest of step k (lookahead). The diagonal unit runs beside the grid.
+
+The diagonal unit writes W(k) to buffer k mod 2 only when every panel and update of step k - 2
+has been written, because they read that buffer. It skips W for the last diagonal tile. A tile
+becomes final when all its writes have ended: bank, exponent and, for a panel tile, its panel
+buffer slot.
+
+When a pivot fails in diagonal k, no diagonal or panel task of step k or later can become ready,
+and every task of the earlier steps still runs to completion. The factorization has ended when no
+task is in flight, none is ready and the diagonal unit is idle, with success when the last
+diagonal tile is final.
+
+``UPDATE_GAP`` records the smallest T' - T between two consecutive updates.
+
+Unit interfaces
+---------------
+
+The ports of ``mac_quad`` (pin timing as above):
+
+================ ===== ===============================================================================
+port             width contents
+================ ===== ===============================================================================
+``core_clk``     1     core clock
+``core_rst_n``   1     synchronous reset from the top's synchronizer, active low, registered inside
+``op_a``         64    A column m rows 0 to 3 of the partition (row q in bits [16q+15:16q]), or preload
+``op_b``         32    B for MAC 0 in bits [15:0] and MAC 1 in bits [31:16]
+``op_ctl``       15    see ``chol_pkg``: product valid, accumulator h, set, first, negate, preload used,
+                       stage valid, stage column, stage shift
+``rd_shift``     6     readout shift, two's complement, -15 to 24
+``rd_ctl``       5     magnitude request, read request, set, local column
+``res_data``     64    4 rounded rows of one local column
+``res_valid``    1     ``res_data`` holds a read result
+``res_mag``      6     smallest leading sign count (0 to 39) of the 16 accumulators of the requested set
+``scan_en``      1     scan shift enable, not registered
+``scan_in``      2     scan chain inputs
+``scan_out``     2     scan chain outputs
+================ ===== ===============================================================================
+
+Every port except ``scan_en`` is registered just inside its pin, and the top registers it again
+in the channel beside the pin.
+
+``op_ctl`` fields travel with the product through the multiplier registers. A product with
+``first`` set starts accumulator h of the set from the staged preload (``preload`` set) or from
+zero, and every other product adds to it. ``negate`` subtracts the product. A cycle with ``stage``
+set carries a preload for local column ``stage column`` on ``op_a``, aligned by ``stage shift``
+(C << s for s >= 0, C shifted right by -s with rounding otherwise). It may share the cycle with a
+product of h = 1, never with one of h = 0. ``rd_ctl`` carries either a magnitude request or a read
+request for a set, never both. ``res_mag`` holds its value until the next magnitude result.
+
+Top-level units share these conventions. Every unit of the core domain takes ``core_clk`` and the
+synchronized ``core_rst_n`` (asserted asynchronously, released synchronously). Bank port 0 is
+shared by requesters that drive ``req``, ``we``, ``addr[8:0]``, ``mask[3:0]`` (banks written) and
+``wdata[127:0]`` (bank b in bits [32b+31:32b]). ``bank_ctrl`` answers with ``gnt`` in the same cycle
+by fixed priority (``write_back``, ``diag_unit``, ``stream_if``). A granted access reaches the SRAM
+pins at the next edge, and read data returns on the shared ``rdata[127:0]`` with the requester's
+``rvalid`` two cycles after the grant. A refused requester holds its request. A writer of panel port
+0 drives ``req``, ``buffer``, ``addr[7:0]`` and ``wdata[31:0]`` and gets ``gnt`` in the same cycle, never
+in a cycle in which a B read uses that port. The 36 tile exponents sit in ``bank_ctrl`` with
+combinational read ports and write ports for ``stream_if``, ``write_back`` and ``diag_unit``.
+
+==================== ================ ==================================================================
+signal               from, to         meaning
+==================== ================ ==================================================================
+``tiles_loaded[5:0]`` stream_if,       tiles completely written, in load order
+                     task_seq
+``load_first``       stream_if,       pulse: first beat of a matrix accepted
+                     core_ctrl
+``load_done``        stream_if,       pulse: last tile written
+                     core_ctrl
+``unload_done``      stream_if,       pulse: last unload beat accepted
+                     core_ctrl
+``load_enable``      core_ctrl,       load beats may be accepted (idle with setup in force, or loading)
+                     stream_if
+``unload_enable``    core_ctrl,       the factor may be unloaded (finished)
+                     stream_if
+``size[3:0]``        core_ctrl        size in force (1 to 8)
+``issue_gap[7:0]``   core_ctrl,       ISSUE_GAP in force
+                     task_seq
+``factor_start``     core_ctrl,       pulse: a new matrix starts; clear the scoreboard
+                     task_seq
+``factor_end``       task_seq,        pulse: the factorization has ended
+                     core_ctrl
+``factor_error``     task_seq,        with ``factor_end``: a pivot failed at ``fail_column[5:0]``
+                     core_ctrl
+``update_gap[7:0]``  task_seq,        smallest update issue interval of this matrix, 255 if none
+                     core_ctrl
+``diag_start``       task_seq,        pulse: factor diagonal ``diag_step[2:0]``, ``diag_last`` for k = T-1
+                     diag_unit
+``diag_w_allowed``   task_seq,        buffer ``diag_step`` mod 2 is free for W
+                     diag_unit
+``diag_done``        diag_unit,       pulse: L written (and W unless last), W exponent on ``diag_w_exp``
+                     task_seq
+``diag_fail``        diag_unit,       pulse: pivot of column ``diag_fail_column[2:0]`` not positive
+                     task_seq
+==================== ================ ==================================================================
+
+``ring_node`` holds the ring domain and both sides of the two crossings. Towards the core it gives
+the setup copy (``setup_size``, ``setup_gap``, ``setup_irq_enable``) with a one-cycle ``setup_new``
+pulse, and ``irq_clear[1:0]`` pulses. It takes the status (done, error, busy, ``fail_column``,
+``update_gap``), ``setup_applied`` (the last copy is in force) and ``core_ready`` (a copy has been in
+force since the core reset) from ``core_ctrl``.
