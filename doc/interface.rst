@@ -74,7 +74,7 @@ beat   contents
 1+2c+h column c (0 to 7), rows 4h to 4h+3 (h = 0, 1): row 4h+q in bits [16q+15:16q]
 ====== =====================================================================================
 
-A diagonal tile is sent whole. Its entries above the diagonal are not read. ``load_tlast`` must
+A diagonal tile is sent whole. Its entries above the diagonal have no effect on the result. ``load_tlast`` must
 be 1 on the last beat of the last tile and 0 on every other beat. A matrix of T = 8 takes
 36 x 17 = 612 beats.
 
@@ -145,7 +145,7 @@ UPDATE_GAP  0x6   RO     0xFF    smallest issue-to-issue interval between two ba
 ``STATUS.core in reset`` is 1 while the core domain is in reset or has not yet taken its first
 setup copy. ``STATUS.setup pending`` is 1 from a write to SIZE, ISSUE_GAP or IRQ_ENABLE until the
 core has that value in force. The read-only registers are copies of core state and follow it
-within about 12 ring cycles.
+within 16 ring cycles. ``UPDATE_GAP`` saturates at 0xFE.
 
 Setup registers
 ---------------
@@ -153,7 +153,8 @@ Setup registers
 SIZE, ISSUE_GAP and IRQ_ENABLE live in the ring domain, where a write always completes. They are
 copied to the core after every write, after a ring reset and after a core reset. The core puts a
 copy in force only in the idle state, so a setup written during a load, a factorization or an
-unload applies to the next matrix, and ``STATUS.setup pending`` stays 1 until then. After a core
+unload applies to the next matrix, and ``STATUS.setup pending`` stays 1 until then. A copy that
+arrives in the cycle of the first load beat applies after that matrix. After a core
 reset ``load_tready`` stays 0 until the first copy is in force, so a load never starts with a
 size that the host did not write. IRQ_CLEAR acts on the core at once, in any state.
 
@@ -162,7 +163,9 @@ Interrupt
 
 ``irq`` is 1 while (``STATUS.done`` and ``IRQ_ENABLE[0]``) or (``STATUS.error`` and
 ``IRQ_ENABLE[1]``). It is cleared by IRQ_CLEAR, by the first beat of the next load, and by a core
-reset.
+reset. When IRQ_CLEAR reaches the core in the cycle in which done or error is set, the set wins.
+IRQ_CLEAR changes only the status bits, never the state: a finished block stays finished until
+the last unload beat.
 
 Failed pivot
 ------------
@@ -181,7 +184,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 ==================== =========================== ===============================================
 reset                minimum length              effect
 ==================== =========================== ===============================================
-``core_rst_n`` alone 4 ``core_clk`` cycles,      the core returns to idle, the matrix and status
+``core_rst_n`` alone 16 ``core_clk`` cycles,      the core returns to idle, the matrix and status
                      with the clock running      are lost, ``irq`` is 0, both streams show no
                                                  valid or ready; the ring, its registers and
                                                  frames in flight are unaffected, and the setup

@@ -29,18 +29,22 @@ Panel solves and trailing updates are both tile products on the 8x4 MAC grid:
 so R[r][c] = sum over m of A[r][m] B[c][m], with B = L(j,k) for an update and B = W(k) for a
 panel. For an update the preload C is aligned to the product scale by s = e(C) - e(A) - e(B). The
 shift is capped at 23, so that the aligned C stays below 2^38 and the sum below 2^39, and the A
-operands are shifted right by the excess over 23 (to zero from 16 on). A shift below -16 is taken
-as -16, which leaves 0 for every 16-bit C. Readout finds the smallest leading sign count L of the
-64 accumulators (40 bits), shifts every accumulator right by 24 - L with rounding (left for a
-negative shift) and saturates to 16 bits. The exponent is e(A) + excess + e(B) + 24 - L, clamped to
-[-127, 127], or -128 when every result is 0.
+operands are shifted right by the excess over 23 (to zero from 16 on), so the product scale is
+e(C) - 23 whenever there is an excess. A shift below -16 is taken as -16, which leaves 0 for every
+16-bit C. Readout finds the smallest leading sign count L of the 64 accumulators (40 bits), shifts
+every accumulator right by 24 - L with rounding (left for a negative shift) and saturates to 16
+bits. The exponent is e(A) + e(B) + excess + 24 - L, clamped to [-127, 127], or -128 when every
+result is 0. An update of a diagonal tile (i = j) leaves the entries above the diagonal out of L
+and writes them as zero, so that the upper triangle, which nothing reads, cannot cost the lower
+triangle its precision.
 
 Diagonal factorization
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The diagonal unit works on 25-bit fixed-point factor entries Lam at 2^-16 of the tile scale, after
 making the tile exponent even (an odd exponent doubles the mantissas). Each column c forms the
-pivot d = a[c][c] * 2^32 - sum Lam[c][m]^2 exactly (50 bits). A pivot of zero or below fails the
+pivot d = a[c][c] * 2^32 - sum Lam[c][m]^2 exactly. Saturated entries can make it as low as
+-2^51, so it is held in 52 bits. A pivot of zero or below fails the
 factorization at column c. Otherwise the pivot reciprocal is g = floor(2^46 / sqrt(d << z)), with
 z even so that d << z lies in [2^46, 2^48), found one bit at a time from the top (24 bits). The
 column is then Lam[r][c] = round((a[r][c] * 2^32 - sum Lam[r][m] Lam[c][m]) * g / 2^(46 - z/2))
@@ -65,6 +69,8 @@ unit           level     job
                          exponents in flops
 ``operand_dist`` top     A, B and preload reads on the task schedule, capture at the SRAM pins,
                          channel registers to the partitions, A shift by the alignment excess
+``core_ctrl``  top       matrix state (idle, loading, factoring, finished), setup in force,
+                         interrupt, status
 ``write_back`` top       readout control, leading sign count across partitions, rd_shift, a
                          two-tile write buffer, exponent, bank and panel buffer writes
 ``diag_unit``  top       diagonal factorization, pivot reciprocals, W = L^-1
@@ -142,7 +148,9 @@ magnitude request at the pins                T + 22 or later
 ============================================ =====================================================
 
 The next task is chosen at the start of the current slot (S = T), or in any cycle while the grid
-is idle. Its slot starts at the earliest at S + 16 and at T + 16 + ``ISSUE_GAP``. The preload
+is idle. Its slot starts at the earliest at S + 16 and at T + 16 + ``ISSUE_GAP``, but never at
+S + 17, where its first A read would meet the last preload read on bank port 1 (and the preload
+would meet a product of h = 0 at the pins); such a start moves to S + 18. The preload
 reads therefore always use odd cycles of the current slot, never collide with A reads, and fill
 the staging register before the next task's first products at T' + 7 and T' + 8. The next
 preloads into an entry arrive at T' + 8 or later, after it has been used.
@@ -174,7 +182,9 @@ u = j, i = j                      diagonal j: diagonal unit idle
 ================================= =============================================================
 
 A tile must also be loaded and have no task in flight. A grid task that reads panel buffer b is
-not chosen while a write to b is waiting. Among ready grid tasks the one with the lowest
+not chosen while a write to b is waiting. A write counts as waiting only once its request is
+raised, and the diagonal unit raises its W request only after ``diag_w_allowed``, so a W that waits
+for the release of its buffer never blocks the tasks that release it. Among ready grid tasks the one with the lowest
 destination column, then the lowest row, goes first, so the tasks of column k + 1 go ahead of the
 rest of step k (lookahead). The diagonal unit runs beside the grid.
 
@@ -184,11 +194,11 @@ becomes final when all its writes have ended: bank, exponent and, for a panel ti
 buffer slot.
 
 When a pivot fails in diagonal k, no diagonal or panel task of step k or later can become ready,
-and every task of the earlier steps still runs to completion. The factorization has ended when no
-task is in flight, none is ready and the diagonal unit is idle, with success when the last
-diagonal tile is final.
+and every task of the earlier steps still runs to completion. The factorization has ended when
+every tile of the size in force has been loaded, no task is in flight, none is ready and the
+diagonal unit is idle, with success when the last diagonal tile is final.
 
-``UPDATE_GAP`` records the smallest T' - T between two consecutive updates.
+``UPDATE_GAP`` records the smallest T' - T between two consecutive updates, saturated at 254.
 
 Unit interfaces
 ---------------
@@ -205,7 +215,8 @@ port             width contents
 ``op_ctl``       15    see ``chol_pkg``: product valid, accumulator h, set, first, negate, preload used,
                        stage valid, stage column, stage shift
 ``rd_shift``     6     readout shift, two's complement, -15 to 24
-``rd_ctl``       5     magnitude request, read request, set, local column
+``rd_ctl``       8     magnitude request, read request, set, local column, lower (update of a
+                       diagonal tile), row half and column group of the partition
 ``res_data``     64    4 rounded rows of one local column
 ``res_valid``    1     ``res_data`` holds a read result
 ``res_mag``      6     smallest leading sign count (0 to 39) of the 16 accumulators of the requested set
@@ -223,7 +234,10 @@ zero, and every other product adds to it. ``negate`` subtracts the product. A cy
 set carries a preload for local column ``stage column`` on ``op_a``, aligned by ``stage shift``
 (C << s for s >= 0, C shifted right by -s with rounding otherwise). It may share the cycle with a
 product of h = 1, never with one of h = 0. ``rd_ctl`` carries either a magnitude request or a read
-request for a set, never both. ``res_mag`` holds its value until the next magnitude result.
+request for a set, never both. With ``lower`` set the partition treats every accumulator above the
+tile's diagonal as zero, in the magnitude and in the read. Its global row is 4 x ``row half`` + q
+and its column 4h + 2 x ``column group`` + j; the top drives these two bits as constants for each
+placement. ``res_mag`` holds its value until the next magnitude result.
 
 Top-level units share these conventions. Every unit of the core domain takes ``core_clk`` and the
 synchronized ``core_rst_n`` (asserted asynchronously, released synchronously). Bank port 0 is
@@ -277,3 +291,59 @@ the setup copy (``setup_size``, ``setup_gap``, ``setup_irq_enable``) with a one-
 pulse, and ``irq_clear[1:0]`` pulses. It takes the status (done, error, busy, ``fail_column``,
 ``update_gap``), ``setup_applied`` (the last copy is in force) and ``core_ready`` (a copy has been in
 force since the core reset) from ``core_ctrl``.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ================== ===================================================
+clock       port         period             notes
+=========== ============ ================== ===================================================
+``core_clk`` ``core_clk`` 12.0 ns, 40 ns in   enters at the south-west corner
+                         shift
+``ring_clk`` ``ring_clk`` 50 ns, 40 ns in     asynchronous to ``core_clk``
+                         shift
+=========== ============ ================== ===================================================
+
+Each domain has an active-low reset that asserts asynchronously and is released through a
+two-flop synchronizer (``reset_sync``) in its own domain. The top's core units use the synchronized
+reset as an asynchronous reset. The partitions take it through a channel register and their own
+input register as a synchronous reset, so a partition leaves reset two cycles after the top. Every
+crossing between the domains goes through ``sync_bit`` two-flop synchronizers on the request and
+acknowledge of a four-phase handshake, with data registers that have no reset and change only while
+the handshake is idle. A crossing is bounded by one core period (set_max_delay 12.0 ns without
+clock latency) and has no hold check.
+
+The minimum reset lengths of the interface come from these chains. A core reset of 16 cycles
+(192 ns) lasts more than three ring cycles, so the ring side's synchronizer sees ``core_ready`` fall
+and the setup is sent again, and the partitions get many cycles of synchronous reset after the
+synchronizer and the channel register. A shorter pulse could pass between two ring edges unseen,
+and the core would then wait for a setup copy that never comes. The 4 idle ring
+cycles after ``ring_rst_n`` rises cover the two synchronizer stages and one cycle in which the frame
+counter starts.
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_mode`` are 1, both clocks
+run at 25 MHz, and each domain shifts its own chains. ``test_mode`` opens the clock gates and routes
+the raw reset pins to the flops, so every flop can be controlled from the pins. The scan ports are
+declared in the RTL, with the outputs tied low there, and the chains are stitched by the flow after
+placement: chains 0 to 7 through the partitions (two each), 8 to 10 through the top's core flops and
+11 through the ring domain. A chain never ends on the first stage of a synchronizer.
+
+Timing budgets
+--------------
+
+``core_clk`` has 12.0 ns at ss, 1.60 V, 100 C, with 0.36 ns setup and 0.05 ns hold uncertainty and
+5% derates early and late on cells and nets (10% on the SRAMs, whose Liberty is typical only). The
+stream ports have 6.0 ns outside the block, ``irq`` 5.0 ns and the ring ports 20 ns on ``ring_clk``,
+counted from the mean clock arrival at the port registers. The scan ports have 40% of the period in
+both modes, every port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
+
+A partition port gives the outside 60% of the period (7.2 ns) and keeps 4.8 ns inside. Because every
+partition port is registered just inside the pin and again in the channel, a path across the
+boundary is one flop, a wire of at most about 700 um and another flop, which fits the 7.2 ns outside
+share with the wire delay and the insertion difference between the two levels.
+
+A bank read reaches the farthest multiplier in 4 cycles after the SRAM edge: capture register at the
+macro pins, channel register beside the partition, partition input register and MAC operand
+register. The pivot reciprocals (the diagonal of W) reach every partition on the same B path from
+the panel buffers, in the partition's input register 3 cycles after the SRAM edge. The SRAM read data follows the falling edge, so the capture path has half a
+cycle, and every figure that depends on the SRAMs' typical-only model is an estimate.

@@ -57,33 +57,42 @@ def to_tile(values, scale):
 # grid task
 
 def alignment(e_c, e_a, e_b):
-    """Preload shift and A operand shift of an update (cap per design review)."""
+    """Preload shift, A operand shift and product scale of an update.
+
+    The preload shift is capped at 23 so that the aligned C stays below 2**38. The A operands
+    take the excess, which leaves them all zero from 16 on, and the product scale is then
+    e(C) - 23 whatever the excess.
+    """
     raw = e_c - e_a - e_b
     excess = max(0, raw - ALIGN_MAX)
     shift = max(ALIGN_MIN, min(ALIGN_MAX, raw))
-    return shift, min(excess, 16)
+    return shift, min(excess, 16), e_a + e_b + excess
 
 
-def grid_task(a, e_a, b, e_b, c=None, e_c=None):
+def grid_task(a, e_a, b, e_b, c=None, e_c=None, lower=False):
     """One tile product on the grid.
 
     Update (c given): R = align(C) - A B^T.  Panel (c None): R = A B^T.
-    Returns the result tile, its exponent, the 40-bit accumulators and the readout shift.
+    With lower set (an update of a diagonal tile) the entries above the diagonal are left out
+    of the normalization and written as zero.
+    Returns the result tile, its exponent and the 40-bit accumulators.
     """
     a_shift = 0
+    scale = e_a + e_b
     if c is not None:
-        pre_shift, a_shift = alignment(e_c, e_a, e_b)
+        pre_shift, a_shift, scale = alignment(e_c, e_a, e_b)
     a_used = [[shift_round(v, a_shift) for v in row] for row in a]
     acc = [[0] * 8 for _ in range(8)]
     for r in range(8):
         for col in range(8):
+            if lower and col > r:
+                continue
             total = sum(a_used[r][m] * b[col][m] for m in range(8))
             if c is None:
                 acc[r][col] = total
             else:
                 acc[r][col] = shift_round(c[r][col], -pre_shift) - total
             assert -(1 << (ACC_BITS - 1)) <= acc[r][col] < (1 << (ACC_BITS - 1))
-    scale = e_a + a_shift + e_b
     mant, exponent = to_tile(acc, scale)
     return mant, exponent, acc
 
@@ -220,7 +229,7 @@ def factorize(tiles, size):
                 a, e_a = tiles[(i, k)]
                 b, e_b = tiles[(j, k)]
                 c, e_c = tiles[(i, j)]
-                mant, exponent, _ = grid_task(a, e_a, b, e_b, c, e_c)
+                mant, exponent, _ = grid_task(a, e_a, b, e_b, c, e_c, lower=(i == j))
                 tiles[(i, j)] = (mant, exponent)
     return tiles, ('done', None)
 

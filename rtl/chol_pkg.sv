@@ -26,6 +26,9 @@ package chol_pkg;
   localparam int RD_READ = 1;
   localparam int RD_SET = 2;
   localparam int RD_COL = 3;
-  localparam int RD_CTL_W = 5;
+  localparam int RD_LOWER = 5;
+  localparam int RD_ROW_HALF = 6;
+  localparam int RD_COL_GROUP = 7;
+  localparam int RD_CTL_W = 8;
 
 endpackage
