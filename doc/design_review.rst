@@ -87,8 +87,10 @@ T2   L(k,k) bidiagonal with -8 below the diagonal:    serious  no fix in this re
 T3   an update of a diagonal tile normalizes over     serious  updates of diagonal tiles leave the upper        ``test=numerics``
      its upper triangle, so loaded upper entries of            triangle out of the magnitude and write it as
      32767 change 23 of 36 lower entries of L(1,1)             zero (``rd_ctl`` lower bit), in RTL and model
-T4   the plan derives no cycle budget; a diagonal     serious  the cycle model sets the diagonal unit's budget  cycle model,
-     unit of 200 cycles misses 3,000                           and the panel write rules                        ``FIGURE factor_cycles``
+T4   the plan derives no cycle budget; a diagonal     serious  the cycle model gave 3,006 cycles at a 150-cycle cycle model,
+     unit of 200 cycles misses 3,000                           diagonal unit; slot-by-slot buffer release and   ``FIGURE factor_cycles``
+                                                               letting (k+1,k+1,k) pass a waiting panel write
+                                                               bring it to 2,430 (2,637 at 200)
 T5   a slot that starts 17 cycles after its choice    serious  a start at S + 17 moves to S + 18                ``test=gaps`` (odd gaps)
      puts its first A read on the last preload read
 T6   saturated entries make the pivot as low as       serious  the pivot is held in 52 bits                     diagonal unit test

@@ -182,14 +182,20 @@ u = j, i = j                      diagonal j: diagonal unit idle
 ================================= =============================================================
 
 A tile must also be loaded and have no task in flight. A grid task that reads panel buffer b is
-not chosen while a write to b is waiting. A write counts as waiting only once its request is
-raised, and the diagonal unit raises its W request only after ``diag_w_allowed``, so a W that waits
-for the release of its buffer never blocks the tasks that release it. Among ready grid tasks the one with the lowest
+not chosen while a write to b is waiting, except the update of the next diagonal tile,
+(k+1,k+1,k), which is on the critical chain: its reads win and the write waits one slot. A write
+counts as waiting only once its request is raised, and the diagonal unit raises its W request only
+after ``diag_w_allowed``, so a W that waits for the release of its buffer never blocks the tasks that
+release it. Among ready grid tasks the one with the lowest
 destination column, then the lowest row, goes first, so the tasks of column k + 1 go ahead of the
 rest of step k (lookahead). The diagonal unit runs beside the grid.
 
-The diagonal unit writes W(k) to buffer k mod 2 only when every panel and update of step k - 2
-has been written, because they read that buffer. It skips W for the last diagonal tile. A tile
+Buffer k mod 2 is released slot by slot. The diagonal unit writes W(k) into slot 7 once every
+panel of step k - 2 has been written, since panels are the only readers of W. Panel (i,k) writes
+slot i - k - 1, which held L(i-2, k-2), so it is ready only when every update of step k - 2 that
+reads that tile as B, the updates (x, i-2, k-2), has been written. The diagonal unit skips W for
+the last diagonal tile. The cycle model (``model/cycle_model.py``) showed that releasing the whole
+buffer at once, and holding (k+1,k+1,k) behind panel writes, cost about 570 cycles at T = 8. A tile
 becomes final when all its writes have ended: bank, exponent and, for a panel tile, its panel
 buffer slot.
 
