@@ -164,7 +164,10 @@ Readout: ``write_back`` sends a magnitude request to all four partitions, takes 
 the four ``res_mag`` values L, and sends four read requests (local columns 0 to 3) with
 ``rd_shift`` = 24 - L. Each read cycle returns two whole output columns: 4h + j from NW and SW,
 and 4h + 2 + j from NE and SE, for local column 2h + j. A readout starts only when the two-tile write buffer has a free
-tile, so a full write buffer stalls the grid through ``set_free``.
+tile, so a full write buffer stalls the grid through ``set_free``. Back to back the columns reach
+the write buffer at T + 33 to T + 36. A column is written to the banks, and to its panel buffer
+slot for a panel tile, as soon as it is in the buffer, one bank word and one panel word a cycle, so
+the writes of a tile follow its readout instead of waiting for the whole tile.
 
 Sequencer
 ---------
@@ -183,12 +186,15 @@ u = j, i = j                      diagonal j: diagonal unit idle
 
 A tile must also be loaded and have no task in flight. A grid task that reads panel buffer b is
 not chosen while a write to b is waiting, except the update of the next diagonal tile,
-(k+1,k+1,k), which is on the critical chain: its reads win and the write waits one slot. A write
-counts as waiting only once its request is raised, and the diagonal unit raises its W request only
-after ``diag_w_allowed``, so a W that waits for the release of its buffer never blocks the tasks that
-release it. Among ready grid tasks the one with the lowest
+(k+1,k+1,k), which is on the critical chain: its reads win and the write waits one slot. A panel
+tile for b counts as a waiting write from the start of its readout until its last panel word is
+written, as in the cycle model. W counts only once its request is raised, and the diagonal unit
+raises its W request only after ``diag_w_allowed``, so a W that waits for the release of its buffer
+never blocks the tasks that release it. Among ready grid tasks the one with the lowest
 destination column, then the lowest row, goes first, so the tasks of column k + 1 go ahead of the
-rest of step k (lookahead). The diagonal unit runs beside the grid.
+rest of step k (lookahead). The diagonal unit runs beside the grid. A tile whose last write is
+granted in cycle t is seen by a choice in t + 3, so a task that waited for it is chosen with
+S = t + 4 at the earliest, and a diagonal task that waited for it starts in t + 3.
 
 Buffer k mod 2 is released slot by slot. The diagonal unit writes W(k) into slot 7 once every
 panel of step k - 2 has been written, since panels are the only readers of W. Panel (i,k) writes
