@@ -1,0 +1,30 @@
+include = "signoff/mac_quad.limits.toml"
+design = "designs/mac_quad.json"
+patience = 2
+
+[files]
+synth = "build/mac_quad/synth.v"
+odb = "build/mac_quad/final.odb"
+gds = "build/mac_quad/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mac_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mac_quad.shift.sdc"]
+
+# Partition budget: the outside gets 60% of the period on every registered port
+[[timing.port]]
+name = ["scan_en"]
+input_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
