@@ -90,7 +90,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/chol.mk",
+    "config": "flow/settings/chol.tcl",
     "sdc": [
       "constraints/chol.func.sdc"
     ]

@@ -68,10 +68,9 @@
   "macros": [],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/mac_quad.mk",
+    "config": "flow/settings/mac_quad.tcl",
     "sdc": [
-      "constraints/mac_quad.func.sdc",
-      "constraints/mac_quad.shift.sdc"
+      "constraints/mac_quad.func.sdc"
     ]
   },
   "goal": {

@@ -127,6 +127,9 @@ A frame whose hop count is 0 on arrival is for this node. Every other frame pass
 hop count changed. A write takes effect in the ring domain as the frame passes, and always
 completes, whatever the core is doing.
 
+The address is the whole of bits [6:0] of byte 1, so a command with bits [6:4] not 0 names an
+unknown address. On an error response the data byte passes unchanged and no register changes.
+
 =========== ===== ====== ======= ======================================================================
 register    addr  access reset   contents
 =========== ===== ====== ======= ======================================================================
@@ -135,35 +138,44 @@ ISSUE_GAP   0x1   RW     0x00    idle core cycles added between grid task issues
 IRQ_ENABLE  0x2   RW     0x00    bit 0: interrupt on done, bit 1: interrupt on error
 STATUS      0x3   RO     0x08    bit 0 done, bit 1 error, bit 2 busy, bit 3 core in reset,
                                  bit 4 setup pending
-FAIL_COLUMN 0x4   RO     0x00    bits [5:0]: column of the failed pivot (8k + c)
+FAIL_COLUMN 0x4   RO     0x00    bits [5:0]: column of the failed pivot (8k + c), 0 after a
+                                 factorization without error
 IRQ_CLEAR   0x5   WO     --      a 1 in bit 0 clears done, in bit 1 clears error; reads as 0x00
 UPDATE_GAP  0x6   RO     0xFF    smallest issue-to-issue interval between two back-to-back trailing
                                  updates of the last factorization, in core cycles, 0xFF if none
 =========== ===== ====== ======= ======================================================================
 
-``STATUS.busy`` is 1 from the first accepted load beat until the factorization has finished.
-``STATUS.core in reset`` is 1 while the core domain is in reset or has not yet taken its first
-setup copy. ``STATUS.setup pending`` is 1 from a write to SIZE, ISSUE_GAP or IRQ_ENABLE until the
-core has that value in force. The read-only registers are copies of core state and follow it
+``STATUS.busy`` is 1 from the first accepted load beat until the block enters the finished state,
+which takes both the last load beat and the end of the factorization. ``STATUS.done`` or
+``STATUS.error`` is set on entering the finished state, and FAIL_COLUMN and UPDATE_GAP when the
+factorization ends. ``STATUS.core in reset`` is 1 while the core domain is in reset or has not yet
+taken its first setup copy. ``STATUS.setup pending`` is 1 from a write to SIZE, ISSUE_GAP or
+IRQ_ENABLE until the core has the values of the last such write in force, and a ring reset clears
+it. The read-only registers are copies of core state and follow it
 within 16 ring cycles. ``UPDATE_GAP`` saturates at 0xFE.
 
 Setup registers
 ---------------
 
 SIZE, ISSUE_GAP and IRQ_ENABLE live in the ring domain, where a write always completes. They are
-copied to the core after every write, after a ring reset and after a core reset. The core puts a
-copy in force only in the idle state, so a setup written during a load, a factorization or an
-unload applies to the next matrix, and ``STATUS.setup pending`` stays 1 until then. A copy that
-arrives in the cycle of the first load beat applies after that matrix. After a core
-reset ``load_tready`` stays 0 until the first copy is in force, so a load never starts with a
-size that the host did not write. IRQ_CLEAR acts on the core at once, in any state.
+copied to the core after every write, after a ring reset and after a core reset, and a copy
+reaches the core within 16 ring cycles of the data byte of the write while the core is out of
+reset. The core puts the latest copy in force only in the idle state, so a setup written during a
+load, a factorization or an unload applies to the next matrix, and ``STATUS.setup pending`` stays
+1 until then. A copy that arrives in the cycle of the first load beat applies after that matrix.
+A host that writes the setup in the last 16 ring cycles of an unload and needs it for the next
+matrix waits for ``STATUS.setup pending`` to fall before the first load beat. After a core reset
+``load_tready`` stays 0 until the first copy is in force, so a load never starts with a size that
+the host did not write. IRQ_CLEAR reaches the core within the same 16 ring cycles and acts at
+once, in any state.
 
 Interrupt
 ---------
 
 ``irq`` is 1 while (``STATUS.done`` and ``IRQ_ENABLE[0]``) or (``STATUS.error`` and
-``IRQ_ENABLE[1]``). It is cleared by IRQ_CLEAR, by the first beat of the next load, and by a core
-reset. When IRQ_CLEAR reaches the core in the cycle in which done or error is set, the set wins.
+``IRQ_ENABLE[1]``), with IRQ_ENABLE as in force in the core (see Setup registers). It is cleared by
+IRQ_CLEAR, by the first beat of the next load, and by a core reset. When IRQ_CLEAR reaches the
+core in the cycle in which done or error is set, the set wins.
 IRQ_CLEAR changes only the status bits, never the state: a finished block stays finished until
 the last unload beat.
 
@@ -198,13 +210,17 @@ both                 the longer of the two       as both
 
 The ring must stay idle (``ring_in_valid`` at 0) for 4 ``ring_clk`` cycles after ``ring_rst_n``
 rises. From the fifth cycle the node takes and forwards bytes. Bytes that arrive during a ring
-reset or the idle time are dropped. No stream port accepts or offers a beat while the core is in
+reset or the idle time are dropped. The cycles are counted from the first rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, and a rise within the setup time of that edge may count
+from the next edge instead. No stream port accepts or offers a beat while the core is in
 reset, and a load beat is accepted in the first cycle after the reset ends only if the setup is
 in force.
 
 A transfer between the domains that a reset cuts delivers either the value that was being sent or
 nothing, never a mixture. A setup or status value is always sent again after the reset, so the
-last value written is the one that ends up in force.
+last value written is the one that ends up in force. An IRQ_CLEAR that a reset cuts may be lost.
+After a ring reset the read-only registers read their reset values until the core status has been
+copied again, within 16 ring cycles after ``ring_rst_n`` rises.
 
 Test mode
 ---------

@@ -302,7 +302,10 @@ signal               from, to         meaning
 the setup copy (``setup_size``, ``setup_gap``, ``setup_irq_enable``) with a one-cycle ``setup_new``
 pulse, and ``irq_clear[1:0]`` pulses. It takes the status (done, error, busy, ``fail_column``,
 ``update_gap``), ``setup_applied`` (the last copy is in force) and ``core_ready`` (a copy has been in
-force since the core reset) from ``core_ctrl``.
+force since the core reset) from ``core_ctrl``. IRQ_CLEAR travels as two bits of the setup copy, which the core takes as soon
+as it arrives: the clear acts at once and the setup waits for idle. Each side of a crossing also
+shows a ready level, and after a reset of either side the two re-agree before the next transfer,
+because a core reset can cut a request after one cycle while the ring side still answers it.
 
 Clocks, resets and modes
 ------------------------
