@@ -86,7 +86,8 @@
   "model": "model/chol_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "mac_quad"
   ],
   "platform": "sky130hd",
   "flow": {

@@ -28,3 +28,10 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+# The SRAMs stand only in the top's RTL, which the bench simulates around this partition
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
