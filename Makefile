@@ -1,0 +1,94 @@
+# Chipiona-CHOL implementation flow
+
+LEVEL ?= mac_quad
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD_DIR ?= build/$(LEVEL)
+KIT_DIR ?= build/kit
+
+export LEVEL NUM_THREADS BUILD_DIR KIT_DIR
+export RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+SYNTH_SETTINGS := flow/settings/$(LEVEL).synth.tcl
+SETTINGS := $(SYNTH_SETTINGS) flow/settings/$(LEVEL).tcl
+CONSTRAINTS := $(wildcard constraints/$(LEVEL).*sdc)
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+COMMON := flow/common.tcl $(SETTINGS) $(CONSTRAINTS)
+
+# The chol floorplan places mac_quad by its abstract
+ifeq ($(LEVEL),chol)
+PARTITION_VIEWS := build/mac_quad/views/mac_quad.lef build/mac_quad/views/mac_quad_ss_100C_1v60.lib
+endif
+
+.PHONY: kit synth floorplan tap pdn scan global_place place views partition-views
+.PHONY: check-floorplan test-check-floorplan ci-flow test clean-level
+
+kit:
+	$(STAGE) $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib flow/kit.sh \
+	  -- flow/kit.sh $(KIT_DIR)
+
+synth: kit
+	@mkdir -p $(BUILD_DIR)/reports
+	$(STAGE) $(BUILD_DIR)/synth.v $(RTL_FILES) flow/synth.tcl $(SYNTH_SETTINGS) \
+	  -- yosys -c flow/synth.tcl
+
+partition-views:
+ifeq ($(LEVEL),chol)
+	$(MAKE) views LEVEL=mac_quad BUILD_DIR=build/mac_quad RTL_DIR=rtl
+endif
+
+floorplan: synth partition-views
+	$(STAGE) $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/synth.v flow/floorplan.tcl $(COMMON) $(PARTITION_VIEWS) \
+	  -- $(OPENROAD) flow/floorplan.tcl
+
+tap: floorplan
+	$(STAGE) $(BUILD_DIR)/tap.odb $(BUILD_DIR)/floorplan.odb flow/tap.tcl $(COMMON) \
+	  -- $(OPENROAD) flow/tap.tcl
+
+pdn: tap
+	$(STAGE) $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/tap.odb flow/pdn.tcl $(COMMON) \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	$(STAGE) $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.odb flow/scan.tcl $(COMMON) \
+	  -- $(OPENROAD) flow/scan.tcl
+
+global_place: scan
+	$(STAGE) $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON) \
+	  -- $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	$(STAGE) $(BUILD_DIR)/placed.odb $(BUILD_DIR)/global_place.odb flow/place.tcl $(COMMON) \
+	  -- $(OPENROAD) flow/place.tcl
+
+# Abstract and timing models of the placed partition for the top, until the routed views exist
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: place
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(STAGE) $(BUILD_DIR)/views/$(LEVEL)_$$corner.lib $(BUILD_DIR)/placed.odb flow/views.tcl $(COMMON) \
+	    -- $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+check-floorplan: place
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# mac_quad settings with a wrong pin side must fail the check, on that item
+test-check-floorplan:
+	$(MAKE) place LEVEL=mac_quad BUILD_DIR=build/mac_quad
+	LEVEL=mac_quad BUILD_DIR=build/mac_quad CHECK_SETTINGS=tests/cases/check_floorplan_pin_side.tcl \
+	  $(OPENROAD) flow/check_floorplan.tcl > build/mac_quad/reports/check_floorplan_pin_side.log 2>&1; \
+	  status=$$?; cat build/mac_quad/reports/check_floorplan_pin_side.log; \
+	  test $$status -ne 0 && grep -q "^FAIL pin_sides" build/mac_quad/reports/check_floorplan_pin_side.log
+
+ci-flow:
+	$(MAKE) check-floorplan LEVEL=mac_quad BUILD_DIR=build/mac_quad
+	$(MAKE) test-check-floorplan
+
+test:
+	python3 -m pytest -q tests
+
+clean-level:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,35 @@
+# Physical settings of the mac_quad partition, by stage
+
+# Floorplan
+# The cells are 231,000 um2 after scan replacement (212,000 synthesized), 51% of a 1119.64 x 402.56 um
+# core. The width is a multiple of 0.92 um (1229 met4 pitches) and the height of 2.72 um (152 rows),
+# so that every orientation keeps pins and rows on tracks.
+set die_area {0 0 1130.68 413.44}
+set core_area {5.52 5.44 1125.16 408.0}
+set utilization_range {40 60}
+set macros {}
+set halo 0
+set soft_blockages {}
+
+# Pins
+set pin_layers {met2 met3}
+set pin_spacing 4
+set fixed_pins {{core_clk bottom 0.5}}
+set pin_sides {{bottom 0 1 *}}
+
+# Taps, every cell within 15 um of one along both wells
+set tap_distance 14
+
+# Power grid
+set power_pin_layer met4
+set met4_straps {1.6 27.6 13.8}
+
+# Scan
+set scan_domains {core_clk {0 1}}
+set scan_partitions {}
+
+# Placement
+set place_density 0.6
+
+# Routing
+set routing_layers {met1 met4}
