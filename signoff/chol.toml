@@ -24,3 +24,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# The SRAM Liberty sets a 0.04 ns transition limit on address and mask pins that no cell can
+# drive; the SDC holds these pins to 1.5 ns, the limit of the rest of the design.
+[[timing.macro_pin]]
+name = ["u_banks.u_bank*.u_macro/addr0*", "u_banks.u_bank*.u_macro/addr1*", "u_banks.u_bank*.u_macro/wmask0*", "u_banks.u_panel*.u_macro/addr0*", "u_banks.u_panel*.u_macro/addr1*", "u_banks.u_panel*.u_macro/wmask0*"]
+reason = "the typical-only SRAM view limits address and mask slew to 0.04 ns, which no sky130hd driver meets"
