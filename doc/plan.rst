@@ -362,3 +362,68 @@ macro pins, channel register beside the partition, partition input register and 
 register. The pivot reciprocals (the diagonal of W) reach every partition on the same B path from
 the panel buffers, in the partition's input register 3 cycles after the SRAM edge. The SRAM read data follows the falling edge, so the capture path has half a
 cycle, and every figure that depends on the SRAMs' typical-only model is an estimate.
+
+Floorplan
+---------
+
+The partition is sized from its first synthesis. At ``MAC_COLS`` = 2 mac_quad synthesizes to
+212,000 um2 of cells (3,080 flops), and scan replacement takes it to 231,000 um2. At the plan's
+starting utilization of 50% that needs about 450,000 um2 of core, which we lay out as a die of
+1130.68 x 413.44 um: 1,229 met4 pitches (0.92 um, also two met2 pitches and two sites) by 152 rows
+(2.72 um, four met3 pitches). Because both sides are whole multiples of these pitches, the MY, MX and
+R180 copies keep every pin and row on the top's grid. All signal pins sit on the south edge in R0 on
+met2, with ``core_clk`` at the middle, and the partition routes on met1 to met4 with its power pins
+on met4 straps.
+
+The top is a 1.25:1 rectangle with the four partitions in the corners, each turned so that its pin
+edge faces the SRAM band in the middle: ``u_quad_nw`` R0, ``u_quad_ne`` MY, ``u_quad_sw`` MX,
+``u_quad_se`` R180, with a 40.48 um plain channel between the two partitions of each half. The band
+holds bank 0, panel buffer 0 and bank 1 in R0 with their read ports toward the north partitions, and
+bank 2, panel buffer 1 and bank 3 mirrored (MX) toward the south. The write ports face the middle
+channel, which holds write-back, the sequencer and the diagonal unit. The gaps of 60 um beside the
+panel buffers carry the B operand buses across the band under soft blockages, and every macro has a
+5 um halo. Stream, ring and synchronizer logic sits west of the band near its pins.
+
+The band is 683.1 + 479.78 + 683.1 um of macros plus two 60 um gaps, 1,966 um. Across, the die is
+a 10.12 um margin, a corridor, a partition, the channel, a partition, a corridor and a margin. Up,
+it is two partitions (413.44 um), two SRAM rows (416.54 um), north and south channels of 80 um and a
+middle channel of 201 um. The corridor width follows from the top's own cell area at about 55%
+utilization. With the first diagonal unit the top's cells took 830,000 um2 after scan, which set the
+corridors to 115.92 um and the die to 2553.92 x 2042.72 um instead of the planned 2,400 x 1,920.
+That diagonal unit is being replaced (see Cell count), and the die is set again from the next
+synthesis.
+
+Power
+-----
+
+The partition carries met1 rails and met4 straps, and its met4 straps are its power pins. The top
+adds met4 straps (1.6 um at 27.6 um pitch) and met5 straps (3.2 um at 54.4 um pitch) running east
+and west across the whole die, fed at the west and east edges where the chip's ring joins them. The
+met5 straps cross the partitions' met4 straps and the SRAM rings. The static drop limit of 3% per
+rail is shared as 1.5% inside a partition and 1.5% from the block edge to the partition pins and the
+top's cells, taking 6 mW per 512x32 bank and 4 mW per 256x32 panel buffer (32 mW in all).
+
+Cell count
+----------
+
+``MAC_COLS`` is set once, from the first synthesis, to bring 4 x partition + top nearest 87,000
+placed cells. The first synthesis and placement (runs 1 to 3, commit b87065b) gave:
+
+============================================ ============== ================ =============
+count                                        mac_quad       top (own logic)  4 x mac_quad
+                                                                             + top
+============================================ ============== ================ =============
+synthesized, flow mapping (delay, ss)        33,449         100,019          233,815
+placed, without taps                         34,411         122,097          259,741
+synthesized, default ABC mapping             24,278         62,979           160,091
+============================================ ============== ================ =============
+
+The top's figures include the first diagonal unit, about 48,000 cells of its own against 6,000
+planned, which is being replaced. Without it the top's own logic is about 21,000 cells with the
+flow mapping. A mac_quad at ``MAC_COLS`` = 1 keeps every accumulator and the staging register but
+half of the multipliers and adders, which we estimate at two thirds of the cells at 2. With a
+diagonal unit of about 15,000 cells, 4 x partition + top is then about 4 x 34,400 + 36,000 =
+174,000 at 2 and 4 x 23,000 + 36,000 = 128,000 at 1, so the rule picks ``MAC_COLS`` = 1. The RTL
+is built at 2 today; the change to 1 is in progress and recorded as an open item. At 1 a trailing
+update takes 32 cycles and a 64-state factorization must end within 5,000 cycles, which the cycle
+model gives as about 4,050 cycles.

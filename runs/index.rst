@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack figures are at
+ss_100C_1v60 with 5% derates and 0.36 ns setup uncertainty, before the clock tree (ideal clocks),
+so they are estimates; SRAM paths rest on the typical-only model. Overflow and DRC are empty until a
+level is routed.
+
+=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
+run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow DRC   area / cells            record
+=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
+1   mac_quad     b87065b    placed        +0.484    0          --     --       --    231,000 um2 / 34,411   001
+2   chol         b87065b    placed        -8.970    --         --     --       --    4.38 mm2 / 122,097     002
+3   chol         b87065b    placed        -1.820    -810.4     --     --       --    4.38 mm2 / 122,097     002
+4   chol, model  6833f8d    schedule      --        --         --     --       --    --                     003
+=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
+
+Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
+cells are placed cells without taps.
