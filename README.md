@@ -9,22 +9,29 @@ multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
 ![chol placed](doc/images/chol_placed.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: specification, reference
-model, RTL, testbench and constraints are in place and both levels are placed. Routing, the clock
-trees and sign-off come next. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The design is at the trial-netlist stage. Specification, reference
+model, RTL, testbench, constraints and flow are in place and both levels are placed at full size.
+Clock trees, routing and sign-off come next. Every open item is listed in `signoff/pending` and in
+the table below.
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock | 12.0 ns at ss, 1.60 V, 100 C with OCV | | |
-| factor cycles, 64 states | at most 3,000 after the last load beat | | |
-| trailing update issue interval | 16 cycles | | |
-| cells, 4 x partition + top | about 87,000 | | |
-| static IR drop | 3% per rail (1.5% per level) | not run yet | |
-| clock insertion and skew | at most 6.0 ns, skew 0.7 ns | not run yet | |
+Figures name the commit and the run (runs/index.rst) that produced them. Timing is at placement,
+before the clock tree, at ss_100C_1v60 with 5% derates and 0.36 ns uncertainty; figures that depend
+on the SRAMs rest on their typical-only model and are estimates.
 
-Figures that depend on the SRAMs rest on their typical-only timing model and are estimates.
+| target | requirement | measured | commit, run | state |
+|---|---|---|---|---|
+| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.484 ns at placement | b87065b, run 1 | met at placement |
+| core clock, chol | 12.0 ns at ss with OCV | WNS -1.820 ns at placement, all in the diagonal unit | b87065b, run 3 | open |
+| factor cycles, 64 states | at most 3,000 after the last load beat | 2,446 (`FIGURE factor_cycles`) | 86e18dc, bench workload | met |
+| trailing update interval | 16 cycles | 16 (`FIGURE update_cycles`) | 86e18dc, bench workload | met |
+| cells, 4 x partition + top | about 87,000 placed | 259,741 placed (34,411 per partition) | b87065b, runs 1 and 3 | open: diagonal unit and MAC_COLS |
+| bench on RTL | every run passes | 11 of 11 runs | 86e18dc | met |
+| mutants | 26 of 30 and 14 of 20 | mac_quad passes; chol 25 of 30 and 19 of 20 | 86e18dc | open, listed |
+| hold at ff, clock insertion 6.0 ns, skew 0.7 ns | | not run: no clock tree yet | | open |
+| static IR drop | 3% per rail, 1.5% per level | not run | | open |
+| DRC, LVS, antennas | clean | not run: not routed | | open |
 
 ## Layout of the repository
 
