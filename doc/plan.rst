@@ -63,8 +63,8 @@ Units
 ============== ========= =====================================================================
 unit           level     job
 ============== ========= =====================================================================
-``mac_quad``   partition 4 grid rows by 2 MAC columns, two accumulator sets of 2 x 40 bits per
-                         MAC, a 16-entry preload staging register, readout rounding
+``mac_quad``   partition 4 grid rows by ``MAC_COLS`` MACs, two accumulator sets of 4 / ``MAC_COLS``
+                         40-bit accumulators per MAC, a 16-entry preload staging register, readout rounding
 ``bank_ctrl``  top       four 512x32 banks, two 256x32 panel buffers, port arbitration, tile
                          exponents in flops
 ``operand_dist`` top     A, B and preload reads on the task schedule, capture at the SRAM pins,
@@ -80,7 +80,9 @@ unit           level     job
 ``ring_node``  top, ring 8-bit register ring, setup and status registers, crossings to the core
 ============== ========= =====================================================================
 
-``MAC_COLS`` is a constant of ``chol_pkg`` shared by ``chol`` and ``mac_quad`` (value 2).
+``MAC_COLS`` is a constant of ``chol_pkg`` shared by ``chol`` and ``mac_quad``. The RTL works at 1 and
+at 2, and the constant is 1 (see Cell count). The timing section below gives the grid at 2, and the
+section after it the changes at 1.
 
 Memories
 --------
@@ -113,7 +115,8 @@ bank port 1  A reads (even slot cycles), preload reads    fixed by the task sche
              (odd slot cycles)
 bank port 0  write_back, diag_unit, stream_if             fixed priority in that order
 panel port 1 B reads                                      fixed by the task schedule
-panel port 0 B reads, then write_back and diag_unit       a B read always wins; a writer waits
+panel port 0 write_back and diag_unit (and B reads at        a B read always wins; a writer waits
+             ``MAC_COLS`` = 2)
 ============ ============================================ =======================================
 
 Grid task timing
@@ -169,6 +172,64 @@ the write buffer at T + 33 to T + 36. A column is written to the banks, and to i
 slot for a panel tile, as soon as it is in the buffer, one bank word and one panel word a cycle, so
 the writes of a tile follow its readout instead of waiting for the whole tile.
 
+Grid task timing at MAC_COLS = 1
+--------------------------------
+
+With ``MAC_COLS`` = 1 each partition has one MAC per grid row, and each of its accumulator sets
+holds four accumulators. Output column c of a tile belongs to the partitions of column group
+g = c mod 2 as accumulator h = c div 2, which is also the partition's local column. A task
+occupies a 32-cycle slot. In slot cycle k = 4m + h every MAC multiplies A(r, m) of its row by
+B(c, m) and adds the product into accumulator h. The two B values of a cycle, B(2h, m) and
+B(2h + 1, m), are one panel buffer word (32s + 4m + h), so a slot reads one word a cycle on
+panel port 1 and leaves panel port 0 to the writers. NW and SW take bits [15:0] of the word,
+NE and SE bits [31:16]. The pin latencies of ``mac_quad`` are the same as at ``MAC_COLS`` = 2.
+
+============================================ =====================================================
+event                                        cycle
+============================================ =====================================================
+A read, column m (bank port 1, word 8t + m)  T + 4m
+B read (m, h), panel port 1                  T + 4m + h, word 32s + 4m + h
+product (m, h) at the partition pins         T + 4m + h + 3 (A sent with h = 0 and held for h = 1
+                                             to 3)
+first product of accumulator h takes the     T + 7 + h
+staged preload
+set final                                    T + 39
+preload read for the next task, column m     S + 3 + 2m
+of C (bank port 1)
+preload in the staging register              S + 8 + 2m, local column m div 2 of group m mod 2
+magnitude request at the pins                T + 38 or later
+``set_free`` back to back                    T + 47
+result columns in the write buffer           T + 49 to T + 52
+============================================ =====================================================
+
+The choice rules are the same as at ``MAC_COLS`` = 2. The next slot starts at the earliest at
+S + 16 and at T + 32 + ``ISSUE_GAP``, never at S + 17, and a choice while the grid is idle waits
+until the last cycle of the running slot. The following cases were checked against these rules.
+
+* Bank port 1. A reads take the cycles T + 4m and preloads the odd cycles S + 3 to S + 17. With
+  S = T the two never meet, and an idle choice comes after the last A read at T + 28. A slot that
+  started at S + 17 would put its first A read on the last preload read, so it starts at S + 18.
+  16 of the 32 port 1 cycles stay free.
+* ``op_a`` at the pins. Preloads reach the pins at S + 6 + 2m (even) and A for h = 0 at
+  T + 3 + 4m (odd). The S + 17 rule also keeps a new slot's first A off the last preload at
+  S + 20.
+* Staging. Local column l is used at T + 7 + l and first rewritten by the next task at
+  S + 8 + 4l (group 0) or S + 10 + 4l (group 1), so with S = T every entry is used before it is
+  rewritten, by one cycle for l = 0. The next task's last preload is staged at S + 22, before its
+  first use at T' + 7, which is S + 23 or later.
+* Set reuse. A set comes back two slots later, at T + 64 or later. Its magnitude request samples
+  the accumulators in T + 39, the cycle in which the last product is in, and ``set_free`` rises
+  at T + 47, 17 cycles before the reuse.
+* Panel buffers. B reads never use port 0, so a panel or W write is never held by them, and a
+  buffer with a waiting write still takes new readers. A slot is still written only after every
+  task that reads it has been written back, which the slot release rules of the sequencer ensure.
+
+``op_ctl`` is 16 bits wide: product valid (0), accumulator h (2:1), set (3), first (4), negate (5),
+preload used (6), stage valid (7), stage column (9:8) and stage shift (15:10). ``op_b`` is
+16 bits. ``rd_ctl`` is unchanged. A read of local column h returns tile column 2h from NW and SW
+and 2h + 1 from NE and SE. In the bench workload a back-to-back update takes 32 cycles and the
+factorization ends 3,420 cycles after the last load beat, against the limit of 5,000.
+
 Sequencer
 ---------
 
@@ -223,8 +284,8 @@ port             width contents
 ``core_clk``     1     core clock
 ``core_rst_n``   1     synchronous reset from the top's synchronizer, active low, registered inside
 ``op_a``         64    A column m rows 0 to 3 of the partition (row q in bits [16q+15:16q]), or preload
-``op_b``         32    B for MAC 0 in bits [15:0] and MAC 1 in bits [31:16]
-``op_ctl``       15    see ``chol_pkg``: product valid, accumulator h, set, first, negate, preload used,
+``op_b``         16    B for MAC j in bits [16j+15:16j] (32 bits at ``MAC_COLS`` = 2)
+``op_ctl``       16    see ``chol_pkg`` (15 bits at ``MAC_COLS`` = 2): product valid, accumulator h, set, first, negate, preload used,
                        stage valid, stage column, stage shift
 ``rd_shift``     6     readout shift, two's complement, -15 to 24
 ``rd_ctl``       8     magnitude request, read request, set, local column, lower (update of a
@@ -424,6 +485,8 @@ flow mapping. A mac_quad at ``MAC_COLS`` = 1 keeps every accumulator and the sta
 half of the multipliers and adders, which we estimate at two thirds of the cells at 2. With a
 diagonal unit of about 15,000 cells, 4 x partition + top is then about 4 x 34,400 + 36,000 =
 174,000 at 2 and 4 x 23,000 + 36,000 = 128,000 at 1, so the rule picks ``MAC_COLS`` = 1. The RTL
-is built at 2 today; the change to 1 is in progress and recorded as an open item. At 1 a trailing
-update takes 32 cycles and a 64-state factorization must end within 5,000 cycles, which the cycle
-model gives as about 4,050 cycles.
+was then made to work at both settings, and ``MAC_COLS`` is 1. Synthesized with the flow's recipe,
+mac_quad is 25,316 cells at 1 against 33,449 at 2 (0.77 rather than the two thirds we estimated).
+At 1 a trailing update takes 32 cycles and a 64-state factorization must end within 5,000 cycles;
+the bench measures 32 and 3,420. The locked goals of the top level still state the figures of
+``MAC_COLS`` = 2 (16 and 3,000), so they stand open with this reason.

@@ -1,8 +1,11 @@
-// Tile banks, panel buffers and tile exponents. Port 1 of every SRAM and the B reads on panel
-// port 0 follow the operand schedule, bank port 0 is shared by fixed priority (write_back,
-// diag_unit, stream_if), and a panel port 0 writer gets the port only in cycles without a B read.
-// Grants are combinational from registered requests, so the SRAM pins see a short mux of registers.
-module bank_ctrl (
+// Tile banks, panel buffers and tile exponents. Port 1 of every SRAM and, at MAC_COLS = 2, the B
+// reads on panel port 0 follow the operand schedule. Bank port 0 is shared by fixed priority
+// (write_back, diag_unit, stream_if), and a panel port 0 writer gets the port only in cycles
+// without a B read on it. Grants are combinational from registered requests, so the SRAM pins see
+// a short mux of registers.
+module bank_ctrl
+  import chol_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -11,11 +14,11 @@ module bank_ctrl (
   input  logic [8:0]   bank_read_addr,
   output logic [127:0] bank_read_data,
 
-  // B reads, both ports of one panel buffer
+  // B reads, both ports of one panel buffer, or port 1 alone at MAC_COLS = 1
   input  logic         panel_read,
   input  logic         panel_read_buffer,
   input  logic [7:0]   panel_read_addr,
-  output logic [63:0]  panel_read_data,
+  output logic [MAC_COLS*32-1:0] panel_read_data,
 
   // bank port 0, write_back
   input  logic         wb_bank_req,
@@ -76,8 +79,6 @@ module bank_ctrl (
   input  logic [5:0]   stream_exp_read_tile,
   output logic [7:0]   stream_exp_read_value
 );
-
-  import chol_pkg::*;
 
   // bank port 0 arbitration
   logic         port0_req;
@@ -183,6 +184,7 @@ module bank_ctrl (
 
   // panel port 0: a B read wins, then write_back, then diag_unit
   logic [1:0]  b_read;
+  logic [1:0]  b_read0;
   logic [1:0]  wb_write;
   logic [1:0]  diag_write;
   logic [1:0]  panel_buffer_q;
@@ -194,18 +196,19 @@ module bank_ctrl (
 
   assign b_read[0] = panel_read && !panel_read_buffer;
   assign b_read[1] = panel_read && panel_read_buffer;
-  assign wb_panel_gnt = wb_panel_req && !b_read[wb_panel_buffer];
-  assign diag_panel_gnt = diag_panel_req && !b_read[diag_panel_buffer]
+  assign b_read0 = MAC_COLS == 2 ? b_read : 2'b00;
+  assign wb_panel_gnt = wb_panel_req && !b_read0[wb_panel_buffer];
+  assign diag_panel_gnt = diag_panel_req && !b_read0[diag_panel_buffer]
                           && !(wb_panel_req && wb_panel_buffer == diag_panel_buffer);
 
   for (genvar p = 0; p < 2; p++) begin : g_panel_port
     assign wb_write[p] = wb_panel_gnt && wb_panel_buffer == p;
     assign diag_write[p] = diag_panel_gnt && diag_panel_buffer == p;
-    assign panel_enable0[p] = b_read[p] || wb_write[p] || diag_write[p];
+    assign panel_enable0[p] = b_read0[p] || wb_write[p] || diag_write[p];
     assign panel_wdata0[p] = wb_write[p] ? wb_panel_wdata : diag_panel_wdata;
 
     always_comb begin
-      if (b_read[p]) begin
+      if (b_read0[p]) begin
         panel_addr0[p] = panel_read_addr;
       end else if (wb_write[p]) begin
         panel_addr0[p] = wb_panel_addr;
@@ -215,27 +218,32 @@ module bank_ctrl (
     end
   end
 
+  // Port 1 reads the odd word of the pair at MAC_COLS = 2, and the word itself at MAC_COLS = 1
+  logic [7:0] panel_addr1;
+
+  assign panel_addr1 = MAC_COLS == 2 ? {panel_read_addr[7:1], 1'b1} : panel_read_addr;
+
   sram_panel u_panel0 (
     .clk     (core_clk),
     .enable0 (panel_enable0[0]),
-    .write0  (!b_read[0]),
+    .write0  (!b_read0[0]),
     .addr0   (panel_addr0[0]),
     .wdata0  (panel_wdata0[0]),
     .rdata0  (panel_data0[0]),
     .enable1 (b_read[0]),
-    .addr1   ({panel_read_addr[7:1], 1'b1}),
+    .addr1   (panel_addr1),
     .rdata1  (panel_data1[0])
   );
 
   sram_panel u_panel1 (
     .clk     (core_clk),
     .enable0 (panel_enable0[1]),
-    .write0  (!b_read[1]),
+    .write0  (!b_read0[1]),
     .addr0   (panel_addr0[1]),
     .wdata0  (panel_wdata0[1]),
     .rdata0  (panel_data0[1]),
     .enable1 (b_read[1]),
-    .addr1   ({panel_read_addr[7:1], 1'b1}),
+    .addr1   (panel_addr1),
     .rdata1  (panel_data1[1])
   );
 
@@ -244,8 +252,12 @@ module bank_ctrl (
     panel_buffer_q <= {panel_buffer_q[0], panel_read_buffer};
   end
 
-  assign panel_read_data = panel_buffer_q[1] ? {panel_data1[1], panel_data0[1]}
-                                             : {panel_data1[0], panel_data0[0]};
+  if (MAC_COLS == 2) begin : g_word_pair
+    assign panel_read_data = panel_buffer_q[1] ? {panel_data1[1], panel_data0[1]}
+                                               : {panel_data1[0], panel_data0[0]};
+  end else begin : g_word
+    assign panel_read_data = panel_buffer_q[1] ? panel_data1[1] : panel_data1[0];
+  end
 
   // tile exponents
   logic [7:0] tile_exp [TILE_COUNT];

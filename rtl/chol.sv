@@ -290,7 +290,7 @@ module chol (
   logic         panel_read;
   logic         panel_read_buffer;
   logic [7:0]   panel_read_addr;
-  logic [63:0]  panel_read_data;
+  logic [MAC_COLS*32-1:0] panel_read_data;
   logic         wb_bank_req;
   logic [8:0]   wb_bank_addr;
   logic [127:0] wb_bank_wdata;

@@ -22,8 +22,7 @@ module mac_quad
 );
 
   localparam int ROWS = 4;
-  localparam int HALVES = 2;
-  localparam int LOCAL_COLUMNS = HALVES * MAC_COLS;
+  localparam int LOCAL_COLUMNS = SET_ACCUMULATORS * MAC_COLS;
   localparam int SET_SIZE = ROWS * LOCAL_COLUMNS;
 
   // Scan chains are stitched by the flow
@@ -52,14 +51,14 @@ module mac_quad
   assign reset = !reset_n_in;
 
   // operand control
-  logic       product_in;
-  logic       half_in;
-  logic       stage_in;
-  logic [1:0] stage_column_in;
-  logic [5:0] stage_shift_in;
+  logic                        product_in;
+  logic [ACCUMULATOR_BITS-1:0] index_in;
+  logic                        stage_in;
+  logic [1:0]                  stage_column_in;
+  logic [5:0]                  stage_shift_in;
 
   assign product_in = op_ctl_in[OP_MUL];
-  assign half_in = op_ctl_in[OP_HALF];
+  assign index_in = op_ctl_in[OP_ACCUMULATOR +: ACCUMULATOR_BITS];
   assign stage_in = op_ctl_in[OP_STAGE];
   assign stage_column_in = op_ctl_in[OP_STAGE_COL +: 2];
   assign stage_shift_in = op_ctl_in[OP_STAGE_SHIFT +: 6];
@@ -79,20 +78,20 @@ module mac_quad
     );
   end
 
-  // Operand registers. A is sent with h = 0 and held for h = 1, whose cycle may carry a
-  // preload on op_a instead.
-  logic [ROWS-1:0][15:0]    a_operand;
-  logic [MAC_COLS-1:0][7:0] digit_negative;
-  logic [MAC_COLS-1:0][7:0] digit_nonzero;
-  logic [MAC_COLS-1:0][7:0] digit_two;
-  logic                     operand_valid;
-  logic                     operand_half;
-  logic                     operand_set;
-  logic                     operand_first;
-  logic                     operand_preload;
+  // Operand registers. A is sent with h = 0 and held for the other accumulators, whose cycles
+  // may carry a preload on op_a instead.
+  logic [ROWS-1:0][15:0]       a_operand;
+  logic [MAC_COLS-1:0][7:0]    digit_negative;
+  logic [MAC_COLS-1:0][7:0]    digit_nonzero;
+  logic [MAC_COLS-1:0][7:0]    digit_two;
+  logic                        operand_valid;
+  logic [ACCUMULATOR_BITS-1:0] operand_index;
+  logic                        operand_set;
+  logic                        operand_first;
+  logic                        operand_preload;
 
   always_ff @(posedge core_clk) begin
-    if (product_in && !half_in) begin
+    if (product_in && index_in == '0) begin
       a_operand <= a_in;
     end
     if (product_in) begin
@@ -108,18 +107,18 @@ module mac_quad
     end else begin
       operand_valid <= product_in;
     end
-    operand_half <= half_in;
+    operand_index <= index_in;
     operand_set <= op_ctl_in[OP_SET];
     operand_first <= op_ctl_in[OP_FIRST];
     operand_preload <= op_ctl_in[OP_PRELOAD];
   end
 
   // control beside the first multiplier stage
-  logic multiply_valid;
-  logic multiply_half;
-  logic multiply_set;
-  logic multiply_first;
-  logic multiply_preload;
+  logic                        multiply_valid;
+  logic [ACCUMULATOR_BITS-1:0] multiply_index;
+  logic                        multiply_set;
+  logic                        multiply_first;
+  logic                        multiply_preload;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -127,7 +126,7 @@ module mac_quad
     end else begin
       multiply_valid <= operand_valid;
     end
-    multiply_half <= operand_half;
+    multiply_index <= operand_index;
     multiply_set <= operand_set;
     multiply_first <= operand_first;
     multiply_preload <= operand_preload;
@@ -151,12 +150,17 @@ module mac_quad
     end
   end
 
-  // MAC grid; local column 2h + j is accumulator h of MAC j
+  // MAC grid; local column h * MAC_COLS + j is accumulator h of MAC j
   logic [1:0][SET_SIZE-1:0][39:0] held;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     for (genvar column = 0; column < MAC_COLS; column++) begin : g_mac
-      logic [3:0][39:0] accumulator;
+      logic [SET_ACCUMULATORS-1:0][38:0]   staged_row;
+      logic [2*SET_ACCUMULATORS-1:0][39:0] accumulator;
+
+      for (genvar h = 0; h < SET_ACCUMULATORS; h++) begin : g_staged
+        assign staged_row[h] = staged[MAC_COLS*h + column][row];
+      end
 
       mac_unit u_mac (
         .clk            (core_clk),
@@ -166,18 +170,17 @@ module mac_quad
         .digit_nonzero  (digit_nonzero[column]),
         .digit_two      (digit_two[column]),
         .product_valid  (multiply_valid),
-        .half           (multiply_half),
+        .index          (multiply_index),
         .set            (multiply_set),
         .first          (multiply_first),
         .preload        (multiply_preload),
-        .staged_low     (staged[column][row]),
-        .staged_high    (staged[MAC_COLS + column][row]),
+        .staged         (staged_row),
         .accumulator    (accumulator)
       );
 
       for (genvar set = 0; set < 2; set++) begin : g_set
-        for (genvar half = 0; half < HALVES; half++) begin : g_half
-          assign held[set][LOCAL_COLUMNS*row + MAC_COLS*half + column] = accumulator[2*set + half];
+        for (genvar h = 0; h < SET_ACCUMULATORS; h++) begin : g_accumulator
+          assign held[set][LOCAL_COLUMNS*row + MAC_COLS*h + column] = accumulator[SET_ACCUMULATORS*set + h];
         end
       end
     end
@@ -201,17 +204,18 @@ module mac_quad
   assign column_group_in = rd_ctl_in[RD_COL_GROUP];
 
   // Requested set. In an update of a diagonal tile the entries above the diagonal count as zero,
-  // tile row 4 x row half + q against tile column 4h + 2 x column group + j.
+  // tile row 4 x row half + q against tile column 2 x MAC_COLS x h + MAC_COLS x column group + j.
   logic [SET_SIZE-1:0][39:0] selected;
   logic [SET_SIZE-1:0]       above;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_select_row
-    for (genvar half = 0; half < HALVES; half++) begin : g_select_half
+    for (genvar h = 0; h < SET_ACCUMULATORS; h++) begin : g_select_accumulator
       for (genvar column = 0; column < MAC_COLS; column++) begin : g_select_column
-        localparam int INDEX = LOCAL_COLUMNS*row + MAC_COLS*half + column;
+        localparam int INDEX = LOCAL_COLUMNS*row + MAC_COLS*h + column;
 
         assign selected[INDEX] = read_set_in ? held[1][INDEX] : held[0][INDEX];
-        assign above[INDEX] = lower_in && (4*half + 2*column_group_in + column > 4*row_half_in + row);
+        assign above[INDEX] = lower_in
+                              && (2*MAC_COLS*h + MAC_COLS*column_group_in + column > 4*row_half_in + row);
       end
     end
   end

@@ -1,23 +1,26 @@
-// One multiply-accumulate unit with two sets of two 40-bit accumulators.
+// One multiply-accumulate unit with two sets of 40-bit accumulators, 4 / MAC_COLS in each.
 // The product leaves the two multiplier stages already negated where asked, so the accumulate
 // stage is a one-cycle loop of the start value select and one 40-bit adder. The control inputs
 // belong to the product in the first multiplier stage.
-module mac_unit (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic [15:0]      multiplicand,
-  input  logic [7:0]       digit_negative,
-  input  logic [7:0]       digit_nonzero,
-  input  logic [7:0]       digit_two,
-  input  logic             product_valid,
-  input  logic             half,
-  input  logic             set,
-  input  logic             first,
-  input  logic             preload,
-  input  logic [38:0]      staged_low,
-  input  logic [38:0]      staged_high,
-  output logic [3:0][39:0] accumulator
+module mac_unit
+  import chol_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic [15:0]                         multiplicand,
+  input  logic [7:0]                          digit_negative,
+  input  logic [7:0]                          digit_nonzero,
+  input  logic [7:0]                          digit_two,
+  input  logic                                product_valid,
+  input  logic [ACCUMULATOR_BITS-1:0]         index,
+  input  logic                                set,
+  input  logic                                first,
+  input  logic                                preload,
+  input  logic [SET_ACCUMULATORS-1:0][38:0]   staged,
+  output logic [2*SET_ACCUMULATORS-1:0][39:0] accumulator
 );
+
+  localparam int ACCUMULATORS = 2 * SET_ACCUMULATORS;
 
   // multiplier
   logic [31:0] product;
@@ -33,19 +36,19 @@ module mac_unit (
 
   // The accumulator controls are registered beside the product in every unit, so that the
   // loop sees local flops instead of a partition-wide control net.
-  logic [1:0] target;
-  logic [1:0] target_held;
-  logic [3:0] write_enable;
-  logic       start_fresh;
-  logic       start_preload;
+  logic [ACCUMULATOR_BITS:0] target;
+  logic [ACCUMULATOR_BITS:0] target_held;
+  logic [ACCUMULATORS-1:0]   write_enable;
+  logic                      start_fresh;
+  logic                      start_preload;
 
-  assign target = {set, half};
+  assign target = {set, index};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_enable <= '0;
     end else begin
-      write_enable <= {4{product_valid}} & (4'b0001 << target);
+      write_enable <= {ACCUMULATORS{product_valid}} & (ACCUMULATORS'(1) << target);
     end
     target_held <= target;
     start_fresh <= first;
@@ -53,16 +56,16 @@ module mac_unit (
   end
 
   // start value
-  logic [38:0] staged;
+  logic [38:0] staged_entry;
   logic [39:0] fresh;
-  logic [39:0] current [4];
+  logic [39:0] current [ACCUMULATORS];
   logic [39:0] start;
 
-  assign staged = target_held[0] ? staged_high : staged_low;
-  assign fresh = start_preload ? {staged[38], staged} : '0;
+  assign staged_entry = staged[target_held[ACCUMULATOR_BITS-1:0]];
+  assign fresh = start_preload ? {staged_entry[38], staged_entry} : '0;
 
-  for (genvar index = 0; index < 4; index++) begin : g_current
-    assign current[index] = accumulator[index];
+  for (genvar entry = 0; entry < ACCUMULATORS; entry++) begin : g_current
+    assign current[entry] = accumulator[entry];
   end
 
   assign start = start_fresh ? fresh : current[target_held];
@@ -72,10 +75,10 @@ module mac_unit (
 
   assign total = start + {{8{product[31]}}, product};
 
-  for (genvar index = 0; index < 4; index++) begin : g_accumulator
+  for (genvar entry = 0; entry < ACCUMULATORS; entry++) begin : g_accumulator
     always_ff @(posedge clk) begin
-      if (write_enable[index]) begin
-        accumulator[index] <= total;
+      if (write_enable[entry]) begin
+        accumulator[entry] <= total;
       end
     end
   end

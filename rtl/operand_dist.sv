@@ -1,8 +1,9 @@
 // Operand reads and the channel registers that feed the four partitions. A slot reads one column
-// of A on bank port 1 in its even cycles and a column pair of B on both panel ports in every
-// cycle. The preloads of the task chosen next use the odd cycles, starting 3 cycles after the
-// choice. Read data goes from the capture registers at the SRAM pins through one channel register
-// to the partition pins, so a read in cycle X is at the pins in X + 3.
+// of A on bank port 1 in each cycle of accumulator 0, and B in every cycle, a word pair on both
+// panel ports at MAC_COLS = 2 or one word on panel port 1 at MAC_COLS = 1. The preloads of the
+// task chosen next use the odd cycles, starting 3 cycles after the choice. Read data goes from the
+// capture registers at the SRAM pins through one channel register to the partition pins, so a
+// read in cycle X is at the pins in X + 3.
 module operand_dist
   import chol_pkg::*;
 (
@@ -36,17 +37,17 @@ module operand_dist
   output logic                panel_read,
   output logic                panel_read_buffer,
   output logic [7:0]          panel_read_addr,
-  input  logic [63:0]         panel_read_data,
+  input  logic [MAC_COLS*32-1:0] panel_read_data,
 
   // partition pins
   output logic [63:0]         op_a_nw,
   output logic [63:0]         op_a_ne,
   output logic [63:0]         op_a_sw,
   output logic [63:0]         op_a_se,
-  output logic [31:0]         op_b_nw,
-  output logic [31:0]         op_b_ne,
-  output logic [31:0]         op_b_sw,
-  output logic [31:0]         op_b_se,
+  output logic [MAC_COLS*16-1:0] op_b_nw,
+  output logic [MAC_COLS*16-1:0] op_b_ne,
+  output logic [MAC_COLS*16-1:0] op_b_sw,
+  output logic [MAC_COLS*16-1:0] op_b_se,
   output logic [OP_CTL_W-1:0] op_ctl_nw,
   output logic [OP_CTL_W-1:0] op_ctl_ne,
   output logic [OP_CTL_W-1:0] op_ctl_sw,
@@ -149,14 +150,17 @@ module operand_dist
   assign task_scale = next_scale;
 
   // current slot
-  logic       slot_on;
-  logic [3:0] slot_cycle;
-  logic [5:0] slot_a_tile;
-  logic       slot_buffer;
-  logic [2:0] slot_b_slot;
-  logic       slot_set;
-  logic       slot_update;
-  logic [4:0] slot_excess;
+  localparam int CYCLE_BITS = $clog2(SLOT_CYCLES);
+  localparam logic [CYCLE_BITS-1:0] SLOT_LAST = CYCLE_BITS'(SLOT_CYCLES - 1);
+
+  logic                  slot_on;
+  logic [CYCLE_BITS-1:0] slot_cycle;
+  logic [5:0]            slot_a_tile;
+  logic                  slot_buffer;
+  logic [2:0]            slot_b_slot;
+  logic                  slot_set;
+  logic                  slot_update;
+  logic [4:0]            slot_excess;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -178,51 +182,51 @@ module operand_dist
       slot_update <= next_update;
       slot_excess <= next_excess;
     end else if (slot_on) begin
-      slot_on <= slot_cycle != 4'd15;
-      slot_cycle <= slot_cycle + 4'd1;
+      slot_on <= slot_cycle != SLOT_LAST;
+      slot_cycle <= slot_cycle + 1'b1;
     end
   end
 
   // reads of the coming cycle
-  logic       issue_slot;
-  logic [3:0] issue_cycle;
-  logic [2:0] issue_column;
-  logic       issue_half;
-  logic [5:0] issue_a_tile;
-  logic       issue_buffer;
-  logic [2:0] issue_b_slot;
-  logic       issue_set;
-  logic       issue_update;
-  logic [4:0] issue_excess;
-  logic       issue_a;
-  logic       issue_preload;
-  logic [2:0] preload_column;
+  logic                        issue_slot;
+  logic [CYCLE_BITS-1:0]       issue_cycle;
+  logic [2:0]                  issue_column;
+  logic [ACCUMULATOR_BITS-1:0] issue_index;
+  logic [5:0]                  issue_a_tile;
+  logic                        issue_buffer;
+  logic [2:0]                  issue_b_slot;
+  logic                        issue_set;
+  logic                        issue_update;
+  logic [4:0]                  issue_excess;
+  logic                        issue_a;
+  logic                        issue_preload;
+  logic [2:0]                  preload_column;
 
-  assign issue_slot = slot_go || (slot_on && slot_cycle != 4'd15);
-  assign issue_cycle = slot_go ? 4'd0 : slot_cycle + 4'd1;
-  assign issue_column = issue_cycle[3:1];
-  assign issue_half = issue_cycle[0];
+  assign issue_slot = slot_go || (slot_on && slot_cycle != SLOT_LAST);
+  assign issue_cycle = slot_go ? '0 : slot_cycle + 1'b1;
+  assign issue_column = issue_cycle[CYCLE_BITS-1 -: 3];
+  assign issue_index = issue_cycle[ACCUMULATOR_BITS-1:0];
   assign issue_a_tile = slot_go ? next_a_tile : slot_a_tile;
   assign issue_buffer = slot_go ? next_buffer : slot_buffer;
   assign issue_b_slot = slot_go ? next_b_slot : slot_b_slot;
   assign issue_set = slot_go ? next_set : slot_set;
   assign issue_update = slot_go ? next_update : slot_update;
   assign issue_excess = slot_go ? next_excess : slot_excess;
-  assign issue_a = issue_slot && !issue_half;
+  assign issue_a = issue_slot && issue_index == '0;
 
   // preload of column m in cycle choice + 3 + 2m
   assign issue_preload = next_update && next_age[0] && next_age <= 5'd15;
   assign preload_column = next_age[3:1];
 
   // read tags travel with the read for the two cycles to the capture registers
-  logic       tag_product [3];
-  logic       tag_half [3];
-  logic       tag_first [3];
-  logic       tag_set [3];
-  logic       tag_update [3];
-  logic [4:0] tag_excess [3];
-  logic       tag_stage [3];
-  logic [2:0] tag_column [3];
+  logic                        tag_product [3];
+  logic [ACCUMULATOR_BITS-1:0] tag_index [3];
+  logic                        tag_first [3];
+  logic                        tag_set [3];
+  logic                        tag_update [3];
+  logic [4:0]                  tag_excess [3];
+  logic                        tag_stage [3];
+  logic [2:0]                  tag_column [3];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -233,7 +237,7 @@ module operand_dist
       panel_read_addr <= '0;
       for (int s = 0; s < 3; s++) begin
         tag_product[s] <= 1'b0;
-        tag_half[s] <= 1'b0;
+        tag_index[s] <= '0;
         tag_first[s] <= 1'b0;
         tag_set[s] <= 1'b0;
         tag_update[s] <= 1'b0;
@@ -248,14 +252,16 @@ module operand_dist
       end else if (issue_preload) begin
         bank_read_addr <= {next_tile, preload_column};
       end
+
+      // word 32s + 4m + MAC_COLS x h, and its odd twin on port 1 at MAC_COLS = 2
       panel_read <= issue_slot;
       if (issue_slot) begin
         panel_read_buffer <= issue_buffer;
-        panel_read_addr <= {issue_b_slot, issue_column, issue_half, 1'b0};
+        panel_read_addr <= {issue_b_slot, issue_column, 2'(issue_index) << (MAC_COLS - 1)};
       end
 
       tag_product[0] <= issue_slot;
-      tag_half[0] <= issue_half;
+      tag_index[0] <= issue_index;
       tag_first[0] <= issue_column == 3'd0;
       tag_set[0] <= issue_set;
       tag_update[0] <= issue_update;
@@ -264,7 +270,7 @@ module operand_dist
       tag_column[0] <= preload_column;
       for (int s = 1; s < 3; s++) begin
         tag_product[s] <= tag_product[s-1];
-        tag_half[s] <= tag_half[s-1];
+        tag_index[s] <= tag_index[s-1];
         tag_first[s] <= tag_first[s-1];
         tag_set[s] <= tag_set[s-1];
         tag_update[s] <= tag_update[s-1];
@@ -306,7 +312,7 @@ module operand_dist
   always_comb begin
     ctl_product = '0;
     ctl_product[OP_MUL] = tag_product[2];
-    ctl_product[OP_HALF] = tag_product[2] && tag_half[2];
+    ctl_product[OP_ACCUMULATOR +: ACCUMULATOR_BITS] = tag_product[2] ? tag_index[2] : '0;
     ctl_product[OP_SET] = tag_product[2] && tag_set[2];
     ctl_product[OP_FIRST] = tag_product[2] && tag_first[2];
     ctl_product[OP_NEGATE] = tag_product[2] && tag_update[2];
@@ -315,13 +321,15 @@ module operand_dist
 
   always_comb begin
     ctl_stage = '0;
-    ctl_stage[OP_STAGE_COL +: 2] = stage_any ? {tag_column[2][2], tag_column[2][0]} : 2'b00;
+    ctl_stage[OP_STAGE_COL +: 2] = stage_any ? local_column(tag_column[2]) : 2'b00;
     ctl_stage[OP_STAGE_SHIFT +: 6] = stage_any ? next_shift : 6'sd0;
   end
 
   // Every partition has its own copy beside its pins, so identical copies must not be merged.
   // The partition takes op_a only with a product of h = 0 or its own stage flag, and op_b only
   // with a product, so these registers load in every cycle.
+  localparam int B_WIDTH = MAC_COLS * 16;
+
   logic [127:0] a_pins;
 
   assign a_pins = stage_any ? bank_read_data : a_shifted;
@@ -348,22 +356,22 @@ module operand_dist
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    op_b_nw <= panel_read_data[31:0];
+    op_b_nw <= panel_read_data[B_WIDTH-1:0];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    op_b_sw <= panel_read_data[31:0];
+    op_b_sw <= panel_read_data[B_WIDTH-1:0];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    op_b_ne <= panel_read_data[63:32];
+    op_b_ne <= panel_read_data[B_WIDTH +: B_WIDTH];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    op_b_se <= panel_read_data[63:32];
+    op_b_se <= panel_read_data[B_WIDTH +: B_WIDTH];
   end
 
   // the stage flag goes only to the column group that owns the preloaded column
@@ -373,7 +381,7 @@ module operand_dist
       op_ctl_nw <= '0;
     end else begin
       op_ctl_nw <= ctl_product | ctl_stage;
-      op_ctl_nw[OP_STAGE] <= stage_any && !tag_column[2][1];
+      op_ctl_nw[OP_STAGE] <= stage_any && !column_group(tag_column[2]);
     end
   end
 
@@ -383,7 +391,7 @@ module operand_dist
       op_ctl_sw <= '0;
     end else begin
       op_ctl_sw <= ctl_product | ctl_stage;
-      op_ctl_sw[OP_STAGE] <= stage_any && !tag_column[2][1];
+      op_ctl_sw[OP_STAGE] <= stage_any && !column_group(tag_column[2]);
     end
   end
 
@@ -393,7 +401,7 @@ module operand_dist
       op_ctl_ne <= '0;
     end else begin
       op_ctl_ne <= ctl_product | ctl_stage;
-      op_ctl_ne[OP_STAGE] <= stage_any && tag_column[2][1];
+      op_ctl_ne[OP_STAGE] <= stage_any && column_group(tag_column[2]);
     end
   end
 
@@ -403,7 +411,7 @@ module operand_dist
       op_ctl_se <= '0;
     end else begin
       op_ctl_se <= ctl_product | ctl_stage;
-      op_ctl_se[OP_STAGE] <= stage_any && tag_column[2][1];
+      op_ctl_se[OP_STAGE] <= stage_any && column_group(tag_column[2]);
     end
   end
 

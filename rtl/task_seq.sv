@@ -80,9 +80,14 @@ module task_seq (
   logic                  diag_active;
 
   // A panel buffer with a write waiting takes no new readers, or the writer could wait for ever
-  // behind back-to-back B reads.
-  assign buffer_blocked[0] = panel_waiting[0] || (diag_panel_req && !diag_panel_buffer);
-  assign buffer_blocked[1] = panel_waiting[1] || (diag_panel_req && diag_panel_buffer);
+  // behind back-to-back B reads on panel port 0. At MAC_COLS = 1 the B reads take port 1 alone
+  // and never hold a writer, so no reader waits.
+  if (MAC_COLS == 2) begin : g_blocked
+    assign buffer_blocked[0] = panel_waiting[0] || (diag_panel_req && !diag_panel_buffer);
+    assign buffer_blocked[1] = panel_waiting[1] || (diag_panel_req && diag_panel_buffer);
+  end else begin : g_open
+    assign buffer_blocked = 2'b00;
+  end
 
   for (genvar i = 0; i < TILES_MAX; i++) begin : g_row
     for (genvar j = 0; j <= i; j++) begin : g_column
@@ -210,8 +215,8 @@ module task_seq (
   // A slot never starts 17 cycles after its choice, where its first A read would meet the
   // last preload read on bank port 1.
   assign slot_go = running && next_valid && choose_age >= 5'd15 && choose_age != 5'd16
-                   && slot_age >= 9'd15 + 9'(issue_gap) && set_free[task_set];
-  assign grid_idle = !next_valid && slot_age >= 9'd15;
+                   && slot_age >= 9'(SLOT_CYCLES - 1) + 9'(issue_gap) && set_free[task_set];
+  assign grid_idle = !next_valid && slot_age >= 9'(SLOT_CYCLES - 1);
   assign choose_now = running && (slot_go || grid_idle) && pick_valid;
 
   // UPDATE_GAP saturates at 254, and 255 means no pair of updates

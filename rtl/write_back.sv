@@ -95,17 +95,21 @@ module write_back
     end
   end
 
-  // tasks waiting for their readout, oldest in entry 0
-  logic       queue_valid [2];
-  logic       queue_update [2];
-  logic       queue_lower [2];
-  logic [5:0] queue_tile [2];
-  logic       queue_buffer [2];
-  logic [2:0] queue_slot [2];
-  logic       queue_set [2];
-  logic [9:0] queue_scale [2];
-  logic [4:0] queue_age [2];
-  logic       queue_pop;
+  // Tasks waiting for their readout, oldest in entry 0. A readout starts READOUT_AGE cycles after
+  // its slot, so that the magnitude request reaches the pins when the last product is in the set.
+  localparam int READOUT_AGE = SLOT_CYCLES + 4;
+  localparam int AGE_BITS = $clog2(READOUT_AGE + 1);
+
+  logic                queue_valid [2];
+  logic                queue_update [2];
+  logic                queue_lower [2];
+  logic [5:0]          queue_tile [2];
+  logic                queue_buffer [2];
+  logic [2:0]          queue_slot [2];
+  logic                queue_set [2];
+  logic [9:0]          queue_scale [2];
+  logic [AGE_BITS-1:0] queue_age [2];
+  logic                queue_pop;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -123,7 +127,7 @@ module write_back
     end else begin
       for (int q = 0; q < 2; q++) begin
         if (queue_age[q] != '1) begin
-          queue_age[q] <= queue_age[q] + 5'd1;
+          queue_age[q] <= queue_age[q] + 1'b1;
         end
       end
       if (queue_pop) begin
@@ -135,7 +139,7 @@ module write_back
         queue_slot[0] <= queue_slot[1];
         queue_set[0] <= queue_set[1];
         queue_scale[0] <= queue_scale[1];
-        queue_age[0] <= queue_age[1] == '1 ? queue_age[1] : queue_age[1] + 5'd1;
+        queue_age[0] <= queue_age[1] == '1 ? queue_age[1] : queue_age[1] + 1'b1;
         queue_valid[1] <= 1'b0;
       end
       if (slot_go) begin
@@ -218,7 +222,8 @@ module write_back
   logic [1:0] fill_column;
 
   assign free_entry = entry_valid[0];
-  assign readout_start = queue_valid[0] && queue_age[0] >= 5'd20 && (!entry_valid[0] || !entry_valid[1])
+  assign readout_start = queue_valid[0] && queue_age[0] >= AGE_BITS'(READOUT_AGE)
+                         && (!entry_valid[0] || !entry_valid[1])
                          && (!readout_on || readout_count == 4'd9);
   assign queue_pop = readout_start;
 
@@ -368,15 +373,15 @@ module write_back
     rd_shift_se <= readout_shift;
   end
 
-  // result columns: local column 2h + j is column 4h + j from NW and SW, 4h + 2 + j from NE and SE
+  // result columns: one local column gives a tile column from NW and SW and one from NE and SE
   logic         fill;
   logic [2:0]   fill_west;
   logic [2:0]   fill_east;
   logic [127:0] entry_data [2][8];
 
   assign fill = &res_valid;
-  assign fill_west = {fill_column[1], 1'b0, fill_column[0]};
-  assign fill_east = {fill_column[1], 1'b1, fill_column[0]};
+  assign fill_west = tile_column(fill_column, 1'b0);
+  assign fill_east = tile_column(fill_column, 1'b1);
 
   // Each buffered column has its own clock gate, so the 2048 flops need no load multiplexers
   for (genvar e = 0; e < 2; e++) begin : g_buffer
@@ -385,7 +390,7 @@ module write_back
       logic         gated_clk;
       logic [127:0] data;
 
-      if (c % 4 < 2) begin : g_west
+      if (!column_group(3'(c))) begin : g_west
         assign load = fill && fill_entry == e && fill_west == c;
 
         always_ff @(posedge gated_clk) begin
@@ -430,13 +435,13 @@ module write_back
   logic         bank_clk;
   logic         panel_column_clk;
 
-  // Column c is in the buffer once local column {c[2], c[0]} has been read, so the writes
-  // follow the readout instead of waiting for the whole tile.
+  // A column is in the buffer once its local column has been read, so the writes follow the
+  // readout instead of waiting for the whole tile.
   for (genvar e = 0; e < 2; e++) begin : g_wants
     assign bank_wants[e] = entry_valid[e] && entry_bank_count[e] != 4'd8
-                           && entry_fills[e] > {1'b0, entry_bank_count[e][2], entry_bank_count[e][0]};
+                           && entry_fills[e] > {1'b0, local_column(entry_bank_count[e][2:0])};
     assign panel_wants[e] = entry_valid[e] && !entry_update[e] && entry_panel_count[e] != 4'd8
-                            && entry_fills[e] > {1'b0, entry_panel_count[e][2], entry_panel_count[e][0]};
+                            && entry_fills[e] > {1'b0, local_column(entry_panel_count[e][2:0])};
   end
 
   assign bank_next = bank_wants[older] ? older : !older;

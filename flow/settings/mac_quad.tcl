@@ -1,11 +1,12 @@
 # Physical settings of the mac_quad partition, by stage
 
 # Floorplan
-# The cells are 231,000 um2 after scan replacement (212,000 synthesized), 51% of a 1119.64 x 402.56 um
-# core. The width is a multiple of 0.92 um (1229 met4 pitches) and the height of 2.72 um (152 rows),
-# so that every orientation keeps pins and rows on tracks.
-set die_area {0 0 1130.68 413.44}
-set core_area {5.52 5.44 1125.16 408.0}
+# At MAC_COLS = 1 the cells are about 182,000 um2 after scan replacement (166,000 synthesized), 50%
+# of a 1119.64 x 326.4 um core. The width is a multiple of 0.92 um (1229 met4 pitches) and the
+# height of 2.72 um (124 rows with the margins), so that every orientation keeps pins and rows on
+# tracks.
+set die_area {0 0 1130.68 337.28}
+set core_area {5.52 5.44 1125.16 331.84}
 set utilization_range {40 60}
 set macros {}
 set halo 0
