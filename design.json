@@ -13,10 +13,13 @@
     "rtl/bank_ctrl.sv",
     "rtl/clock_gate.sv",
     "rtl/core_ctrl.sv",
-    "rtl/diag_lane.sv",
-    "rtl/diag_mul.sv",
-    "rtl/diag_pivot.sv",
-    "rtl/diag_rsqrt.sv",
+    "rtl/diag_booth.sv",
+    "rtl/diag_factor.sv",
+    "rtl/diag_inverse.sv",
+    "rtl/diag_leading.sv",
+    "rtl/diag_prefix_add.sv",
+    "rtl/diag_root.sv",
+    "rtl/diag_seed.sv",
     "rtl/diag_unit.sv",
     "rtl/handshake_rx.sv",
     "rtl/handshake_tx.sv",

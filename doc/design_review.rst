@@ -80,10 +80,11 @@ T1   alignment excess of 20 (cross covariance 1e-4):  serious  the product scale
      the model took the scale from the excess capped           model and plan corrected
      at 16, so L(1,1) came out 4 octaves low; a zero
      cross tile gave exponent -127 for tile (1,1)
-T2   L(k,k) bidiagonal with -8 below the diagonal:    serious  no fix in this revision. W = L^-1 is held as one listed weakness; the
-     W spans 2^21 and its diagonal rounds to 0; with           16-bit tile, so the panel solve loses accuracy   generator reports the
-     -1.8 (condition 5.9e4) the backward error is              as the diagonal tile's condition grows. Well     model's error against a
-     1.0e-3 against 2.8e-5 with substitution                   conditioned covariances lose nothing measurable  double precision factor
+T2   L(k,k) bidiagonal with -8 below the diagonal:    serious  partly fixed: the diagonal unit now keeps 28-bit listed weakness; the
+     W spans 2^21 and its diagonal rounds to 0; with           factor entries, so W is within 1.25 LSB up to    generator reports the
+     -1.8 (condition 5.9e4) the backward error is              condition 1e4 (3 LSB at 3e4). W is still one     model's error against a
+     1.0e-3 against 2.8e-5 with substitution                   16-bit tile, so a tile whose inverse spans more  double precision factor
+                                                               than 2^15 loses its small entries
 T3   an update of a diagonal tile normalizes over     serious  updates of diagonal tiles leave the upper        ``test=numerics``
      its upper triangle, so loaded upper entries of            triangle out of the magnitude and write it as
      32767 change 23 of 36 lower entries of L(1,1)             zero (``rd_ctl`` lower bit), in RTL and model
@@ -93,7 +94,7 @@ T4   the plan derives no cycle budget; a diagonal     serious  the cycle model g
                                                                bring it to 2,430 (2,637 at 200)
 T5   a slot that starts 17 cycles after its choice    serious  a start at S + 17 moves to S + 18                ``test=gaps`` (odd gaps)
      puts its first A read on the last preload read
-T6   saturated entries make the pivot as low as       serious  the pivot is held in 52 bits                     diagonal unit test
+T6   saturated entries make the pivot as low as       serious  the column sums and pivot are held in 60 bits   diagonal unit test
      -2^51, which wraps in 50 bits
 T7   the end rule holds in the first cycle of a load  serious  the end also needs every tile of the size loaded ``test=backpressure``
 T8   a 4-cycle core reset can pass between two ring   serious  the core reset is at least 16 core cycles, and   ``test=core_reset``

@@ -41,21 +41,29 @@ triangle its precision.
 Diagonal factorization
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The diagonal unit works on 25-bit fixed-point factor entries Lam at 2^-16 of the tile scale, after
-making the tile exponent even (an odd exponent doubles the mantissas). Each column c forms the
-pivot d = a[c][c] * 2^32 - sum Lam[c][m]^2 exactly. Saturated entries can make it as low as
--2^51, so it is held in 52 bits. A pivot of zero or below fails the
-factorization at column c. Otherwise the pivot reciprocal is g = floor(2^46 / sqrt(d << z)), with
-z even so that d << z lies in [2^46, 2^48), found one bit at a time from the top (24 bits). The
-column is then Lam[r][c] = round((a[r][c] * 2^32 - sum Lam[r][m] Lam[c][m]) * g / 2^(46 - z/2))
-and Lam[c][c] = round(d * g / 2^(46 - z/2)). The inverse V = Lam^-1 is formed in a small floating
-point format with a 25-bit mantissa: V[r][r] = g 2^(z/2 - 30), and V[r][c] = -V[r][r] sum over m of
-Lam[r][m] V[m][c], where each product is exact, the products are aligned to the largest exponent
-by arithmetic right shifts and summed exactly, and the sum and the final product are each rounded
-once to 25 bits. L(k,k) and W(k) are then block-normalized to 16-bit tiles. The exact sequence is
-``factor_diagonal`` in the model. Because the grid multiplies by W instead of substituting column
-by column, no intermediate value has to fit the tile's scale, which is the overflow of the second
-review's first case.
+The diagonal unit first shifts the tile's mantissas left so that the widest lower entry has 17
+significant bits at an even exponent e2. It then keeps the factor entries Lam as 28-bit fixed point
+numbers, L = Lam 2^(e2/2 - 19). Column c forms the exact column sums
+s(r,c) = a2(r,c) 2^38 - sum over m < c of Lam(r,m) Lam(c,m) in 60 bits, and its pivot d = s(c,c).
+A pivot of zero or below fails the factorization at column c. The pivot is normalized to
+D = d / 2^k in [2^26, 2^28) with k even, and its reciprocal root G (28 bits, within one LSB of
+2^41 / sqrt(D)) comes from a 48-entry chord table and one correction step. The column is then
+Lam(c,c) = round(D G / 2^(41 - k/2)) and, for r > c, Lam(r,c) = round(S G / 2^(41 + k/2 - x))
+from the sum truncated to a 29-bit mantissa S at exponent x.
+
+The inverse V = Lam^-1 is formed in a floating point format with a 20-bit mantissa, one column step
+at a time: V(c,c) = G, V(c,j) = -G T(c,j), and T(r,j) += Lam(r,c) V(c,j), where each update takes the
+exact product, aligns the smaller operand by a right shift and rounds the sum once. L(k,k) and
+W(k) = V 2^(19 - e2/2) are then block-normalized to 16-bit tiles. The exact sequence is
+``factor_diagonal`` in the model, and ``model/gen_seed.py`` writes the chord table into
+``rtl/diag_seed.sv``.
+
+About 27 bits are needed in the factor entries because the error of W grows with the condition
+number of the tile times their precision, while W's own rounding is amplified only by about the
+square root of it. Over about 8,000 tiles of condition number up to 1e4 the model is within 0.6 LSB
+for L and 1.25 LSB for W of a double precision factorization of the same tile. Because the grid
+multiplies by W instead of substituting column by column, no intermediate value has to fit the
+tile's scale, which is the overflow of the second review's first case.
 
 Units
 -----

@@ -10,8 +10,6 @@ E_MAX = 127
 ACC_BITS = 40
 ALIGN_MAX = 23
 ALIGN_MIN = -16
-LAMBDA_BITS = 25
-FP_BITS = 25
 
 
 # integer helpers
@@ -110,33 +108,143 @@ def readout_shift(acc):
 
 # diagonal unit
 
-def normalize_fp(value, exponent):
-    """Round an integer at 2**exponent to a 25-bit normalized mantissa."""
+LAMBDA_BITS = 28          # factor entries, signed fixed point, L = lambda * 2^(e2/2 - 19)
+LAMBDA_FRACTION = 38      # a2 << 38 is the scale of the column sums
+SUM_BITS = 29             # column sum truncated before scaling
+ROOT_BITS = 28            # G = y * 2^27, y = 1/sqrt(x) in (1, 2]
+ROOT_MAX = (1 << ROOT_BITS) - 1
+V_BITS = 20               # inverse mantissa, signed, normalized
+V_EXP_MIN = -96           # inverse exponent, 7 bits with an offset
+V_EXP_MAX = 31
+
+# Seed of 1/sqrt(x) for x = D / 2^28 in [1/4, 1): 48 segments on D[27:22], chords lowered by
+# half their error, C0 and C1 at 2^14
+SEED_C0 = []
+SEED_C1 = []
+
+
+def _build_seed():
+    for i in range(16, 64):
+        low = i / 64.0
+        high = (i + 1) / 64.0
+        y_low = low ** -0.5
+        drop = y_low - high ** -0.5
+        worst = max(y_low - drop * t - (low + t * (high - low)) ** -0.5
+                    for t in [k / 256 for k in range(257)])
+        SEED_C0.append(round((y_low - worst / 2) * 2 ** 14))
+        SEED_C1.append(round(drop * 2 ** 14))
+
+
+_build_seed()
+
+
+# formats
+
+def normalize(value, exponent, bits):
+    """Round an integer at 2^exponent to a normalized signed mantissa of the given width."""
     if value == 0:
         return 0, 0
-    shift = sign_bits(value) - FP_BITS
+    shift = sign_bits(value) - bits
     mant = shift_round(value, shift)
-    if sign_bits(mant) > FP_BITS:
+    if sign_bits(mant) > bits:
         mant >>= 1
         shift += 1
     return mant, exponent + shift
 
 
-def reciprocal_root(d):
-    """Pivot reciprocal of a positive 50-bit pivot d.
+def truncate(value, bits):
+    """Top bits of a nonzero integer as (mantissa, exponent), rounded toward minus infinity."""
+    shift = sign_bits(value) - bits
+    if shift <= 0:
+        return value << -shift, shift
+    return value >> shift, shift
 
-    Returns (g, z): d << z lies in [2**46, 2**48) with z even, and g is the largest
-    integer with g * g * (d << z) <= 2**92, so 1/sqrt(d) ~ g * 2**(z/2 - 46).
-    """
-    odd_gap = 48 - d.bit_length()
-    z = odd_gap - (odd_gap & 1)
-    dn = d << z
-    g = 0
-    for bit in range(23, -1, -1):
-        trial = g | (1 << bit)
-        if trial * trial * dn <= (1 << 92):
-            g = trial
-    return g, z
+
+def v_format(mant, exponent):
+    """Clamp a V_BITS mantissa to the exponent range: flush to zero below, saturate above."""
+    if mant == 0 or exponent < V_EXP_MIN:
+        return 0, 0
+    if exponent > V_EXP_MAX:
+        top = (1 << (V_BITS - 1)) - 1
+        return (top if mant > 0 else -top - 1), V_EXP_MAX
+    return mant, exponent
+
+
+# reciprocal root
+
+def root_normalize(d):
+    """d > 0 as D * 2^k with D in [2^26, 2^28) and k even (D truncated)."""
+    n = d.bit_length()
+    k = n - 28 if (n - 28) % 2 == 0 else n - 27
+    if k <= 0:
+        return d << -k, k
+    return d >> k, k
+
+
+def root_seed(mant):
+    index = (mant >> 22) - 16
+    fraction = (mant >> 14) & 0xFF
+    y = (SEED_C0[index] << 8) - SEED_C1[index] * fraction
+    return (y + (1 << 10)) >> 11
+
+
+def reciprocal_root(mant):
+    """G ~ 2^27 / sqrt(mant / 2^28): seed, then one second-order correction."""
+    y0 = root_seed(mant)
+    residual = (1 << 50) - mant * (y0 * y0)
+    coarse = residual >> 30
+    square = coarse * coarse
+    correction = (residual >> 15) + (square >> 6) + (square >> 7)
+    root = (y0 << 16) + ((y0 * correction + (1 << 19)) >> 20)
+    return min(root, ROOT_MAX)
+
+
+# steps
+
+def scale_sum(total, root, half):
+    """lambda = total / sqrt(d) with d = D * 2^(2 half), through a SUM_BITS column sum."""
+    if total == 0:
+        return 0
+    mant, exponent = truncate(total, SUM_BITS)
+    return saturate(shift_round(mant * root, 41 + half - exponent), LAMBDA_BITS)
+
+
+def scale_pivot(mant, root, half):
+    """lambda(c,c) = sqrt(d)."""
+    return saturate(shift_round(mant * root, 41 - half), LAMBDA_BITS)
+
+
+def scale_inverse(root, half, mant, exponent):
+    """V = -g * T, on the update datapath with a zero partial."""
+    return add_product((0, 0), -root, (mant, exponent - 41 - half))
+
+
+def add_product(t, lam, v):
+    """T + lambda * V, the smaller aligned down by an arithmetic shift, then one rounding."""
+    t_mant, t_exp = t
+    v_mant, v_exp = v
+    product = lam * v_mant
+    if product == 0:
+        return t
+    if t_mant == 0:
+        return v_format(*normalize(product, v_exp, V_BITS))
+    a, a_exp = t_mant << 28, t_exp - 28
+    b, b_exp = product, v_exp
+    limit = V_BITS + 30
+    if a_exp >= b_exp:
+        b >>= min(a_exp - b_exp, limit)
+        top = a_exp
+    else:
+        a >>= min(b_exp - a_exp, limit)
+        top = b_exp
+    return v_format(*normalize(a + b, top, V_BITS))
+
+
+def input_shift(a, e):
+    """Even shift that brings the widest lower entry of a << (e & 1) to 16 or 17 sign bits."""
+    odd = e & 1
+    widest = max(sign_bits(a[r][c]) for r in range(8) for c in range(r + 1))
+    return odd, 2 * ((17 - widest - odd) // 2)
 
 
 def factor_diagonal(a, e):
@@ -144,55 +252,51 @@ def factor_diagonal(a, e):
 
     Returns ('ok', L tile, e_L, W tile, e_W, pivots) with W = L^-1, or ('fail', column).
     """
-    if e & 1:
-        a2 = [[v * 2 for v in row] for row in a]
-        e2 = e - 1
-    else:
-        a2 = [row[:] for row in a]
-        e2 = e
+    odd, spread = input_shift(a, e)
+    a2 = [[a[r][c] << (odd + spread) for c in range(8)] for r in range(8)]
+    e2 = e - odd - spread
+
     lam = [[0] * 8 for _ in range(8)]
+    inverse = [[(0, 0)] * 8 for _ in range(8)]
+    partial = [[(0, 0)] * 8 for _ in range(8)]
     pivots = []
     for c in range(8):
-        d = (a2[c][c] << 32) - sum(lam[c][m] * lam[c][m] for m in range(c))
+        d = (a2[c][c] << LAMBDA_FRACTION) - sum(lam[c][m] * lam[c][m] for m in range(c))
         if d <= 0:
             return ('fail', c)
-        g, z = reciprocal_root(d)
-        shift = 46 - z // 2
-        lam[c][c] = saturate(shift_round(d * g, shift), LAMBDA_BITS)
+        mant, k = root_normalize(d)
+        half = k // 2
+        root = reciprocal_root(mant)
+        pivots.append((root, half))
+
+        # column c of the factor
+        lam[c][c] = scale_pivot(mant, root, half)
         for r in range(c + 1, 8):
-            s = (a2[r][c] << 32) - sum(lam[r][m] * lam[c][m] for m in range(c))
-            lam[r][c] = saturate(shift_round(s * g, shift), LAMBDA_BITS)
-        pivots.append((g, z))
+            total = (a2[r][c] << LAMBDA_FRACTION) - sum(lam[r][m] * lam[c][m] for m in range(c))
+            lam[r][c] = scale_sum(total, root, half)
 
-    # inverse of lambda in floating point, lambda = Lam * 2**-16
-    inv = [[(0, 0)] * 8 for _ in range(8)]
-    for r in range(8):
-        g, z = pivots[r]
-        inv[r][r] = normalize_fp(g, z // 2 - 30)
-        for c in range(r):
-            terms = [(lam[r][m] * inv[m][c][0], inv[m][c][1]) for m in range(c, r) if inv[m][c][0] != 0]
-            if not terms:
-                inv[r][c] = (0, 0)
-                continue
-            top = max(x for _, x in terms)
-            acc = sum(p >> min(top - x, 63) for p, x in terms)
-            s_mant, s_exp = normalize_fp(acc, top - 16)
-            p_mant, p_exp = inv[r][r]
-            inv[r][c] = normalize_fp(-(s_mant * p_mant), s_exp + p_exp)
+        # row c of the inverse, then its products into the rows below
+        for j in range(c):
+            inverse[c][j] = scale_inverse(root, half, *partial[c][j])
+        inverse[c][c] = add_product((0, 0), root, (1, -41 - half))
+        for r in range(c + 1, 8):
+            for j in range(c + 1):
+                partial[r][j] = add_product(partial[r][j], lam[r][c], inverse[c][j])
 
-    # L tile: L = Lam * 2**(e2/2 - 16)
-    l_mant, l_exp = to_tile(lam, e2 // 2 - 16)
+    # L tile: L = lambda * 2^(e2/2 - 19)
+    l_mant, l_exp = to_tile(lam, e2 // 2 - 19)
 
-    # W tile: W = inv * 2**(-e2/2), one exponent for the tile
-    nonzero = [(m, x - e2 // 2) for row in inv for (m, x) in row if m != 0]
-    top = max(x for _, x in nonzero) + 9
+    # W tile: W = V * 2^(19 - e2/2), one exponent for the tile
+    top = max(x for row in inverse for (m, x) in row if m != 0) + V_BITS - 16
     w_mant = [[0] * 8 for _ in range(8)]
     for r in range(8):
-        for c in range(8):
-            m, x = inv[r][c]
+        for c in range(r + 1):
+            m, x = inverse[r][c]
             if m != 0:
-                w_mant[r][c] = saturate(shift_round(m, top - (x - e2 // 2)), 16)
-    w_exp = clamp_exponent(top)
+                w_mant[r][c] = saturate(shift_round(m, min(top - x, V_BITS)), 16)
+    w_exp = clamp_exponent(top + 19 - e2 // 2)
+    if all(v == 0 for row in w_mant for v in row):
+        w_exp = E_ZERO
     return ('ok', l_mant, l_exp, w_mant, w_exp, pivots)
 
 

@@ -1,17 +1,12 @@
 // Diagonal unit: factors tile (k,k) into L(k,k) and W(k) = L(k,k)^-1
 //
-// The unit reads the tile's eight columns and runs a pivot engine beside a set of lanes. The pivot
-// engine forms each pivot's reciprocal root and scales its column with the wide multiplier, one
-// fixed 17-cycle step per column, while the lanes add up the next column's products and form the
-// inverse one row behind. L goes back to the tile's own words once every column is scaled, and W
-// to slot 7 of the panel buffer once the inverse is complete and the buffer is free.
-module diag_unit #(
-  // 2 lanes instead of 4 take about 27 more cycles and a fifth fewer cells
-  parameter int LANES = 4,
-  localparam int SLOTS = 8 / LANES,
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1,
-  localparam int LANE_BITS = (LANES > 2) ? 2 : 1
-) (
+// The factor multiplier works through the tile one column a step: it scales column c by the pivot
+// reciprocal, forms the exact column sums of column c+1 and the next pivot, and lends its
+// multiplier to the reciprocal root. The inverse multiplier follows the same steps, forming row c
+// of W and adding its products into the rows below. L goes back to the tile's own words once the
+// last column is scaled, and W to slot 7 of the panel buffer once the inverse is complete and the
+// buffer is free.
+module diag_unit (
   input  logic core_clk,
   input  logic core_rst_n,
 
@@ -49,91 +44,39 @@ module diag_unit #(
   input  logic panel_gnt
 );
 
-  localparam logic [1:0] PIVOT_SCALE = 2'd0;
-  localparam logic [1:0] PIVOT_SQUARE = 2'd1;
-  localparam logic [1:0] PIVOT_TERM = 2'd2;
+  localparam logic [1:0] DEST_PIVOT = 2'd0;
+  localparam logic [1:0] DEST_SUM = 2'd1;
+  localparam logic [1:0] DEST_HOLD = 2'd2;
 
-  localparam logic [1:0] OP_NONE = 2'd0;
-  localparam logic [1:0] OP_DOT = 2'd1;
-  localparam logic [1:0] OP_INVERSE_DOT = 2'd2;
-  localparam logic [1:0] OP_INVERSE_FINAL = 2'd3;
-
-  localparam logic [1:0] GROUP_SUM = 2'd0;
-  localparam logic [1:0] GROUP_FINAL = 2'd1;
-  localparam logic [1:0] GROUP_DOT = 2'd2;
-  localparam logic [1:0] GROUP_END = 2'd3;
-
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    FACTOR,
-    WRITE_L,
-    WRITE_W,
+    RUN,
     DONE,
     FAIL
   } state_t;
 
-  // Rows and columns x and 7 - x form pair p, held by lane p mod LANES in slots 2 (p / LANES)
-  // (x) and 2 (p / LANES) + 1 (7 - x)
-  function automatic logic [LANE_BITS-1:0] lane_of(input logic [2:0] index);
-    int pair;
-    pair = index[2] ? 7 - int'(index) : int'(index);
-    return LANE_BITS'(pair % LANES);
-  endfunction
+  typedef enum logic [2:0] {
+    C_PRE_PIVOT,
+    C_PRE_HOLD,
+    C_STEP,
+    C_DRAIN,
+    C_DONE
+  } factor_phase_t;
 
-  function automatic logic [SLOT_BITS-1:0] slot_of(input logic [2:0] index);
-    int pair;
-    pair = index[2] ? 7 - int'(index) : int'(index);
-    return SLOT_BITS'(2 * (pair / LANES) + int'(index[2]));
-  endfunction
+  localparam logic [2:0] JOB_NONE = 3'd0;
+  localparam logic [2:0] JOB_CHAIN = 3'd1;
+  localparam logic [2:0] JOB_DIAG = 3'd2;
+  localparam logic [2:0] JOB_PIVOT = 3'd3;
+  localparam logic [2:0] JOB_ROWS = 3'd4;
+  localparam logic [2:0] JOB_HOLD = 3'd5;
 
-  // Smallest and largest row or column of a slot over all lanes
-  function automatic logic [2:0] slot_low(input int slot);
-    int pair;
-    pair = LANES * (slot / 2);
-    return (slot % 2 == 1) ? 3'(7 - pair - LANES + 1) : 3'(pair);
-  endfunction
-
-  function automatic logic [2:0] slot_high(input int slot);
-    int pair;
-    pair = LANES * (slot / 2);
-    return (slot % 2 == 1) ? 3'(7 - pair) : 3'(pair + LANES - 1);
-  endfunction
-
-  // Next slot of a mask after the current one, and whether there is one
-  function automatic logic [SLOT_BITS:0] next_slot(input logic [SLOTS-1:0] mask,
-                                                  input logic [SLOT_BITS-1:0] slot);
-    logic [SLOT_BITS:0] found;
-    found = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (mask[s] && s > int'(slot)) begin
-        found = {1'b1, SLOT_BITS'(s)};
-      end
-    end
-    return found;
-  endfunction
-
-  // First slot with rows below row 1, where the column sums start
-  function automatic logic [SLOT_BITS-1:0] dot_start();
-    logic [SLOT_BITS-1:0] found;
-    found = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_high(s) > 3'd1) begin
-        found = SLOT_BITS'(s);
-      end
-    end
-    return found;
-  endfunction
-
-  function automatic logic [SLOT_BITS-1:0] first_slot(input logic [SLOTS-1:0] mask);
-    logic [SLOT_BITS-1:0] found;
-    found = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (mask[s]) begin
-        found = SLOT_BITS'(s);
-      end
-    end
-    return found;
-  endfunction
+  typedef enum logic [2:0] {
+    W_START,
+    W_SCALE,
+    W_UPDATE,
+    W_DRAIN,
+    W_DONE
+  } inverse_phase_t;
 
   // Word address of column 0 of tile (k,k): 8 t with t = k (k + 3) / 2
   function automatic logic [8:0] base_of(input logic [2:0] k);
@@ -150,21 +93,19 @@ module diag_unit #(
   endfunction
 
   state_t state;
-  logic running;
   logic clear;
+  logic failed;
+  logic [2:0] fail_column;
 
-  assign running = (state == FACTOR) || (state == WRITE_L) || (state == WRITE_W);
-  assign clear = ~running;
+  assign clear = (state != RUN);
 
   // Task parameters
   logic last_tile;
   logic signed [7:0] exponent;
-  logic odd;
-  logic signed [6:0] half;
   logic [8:0] base;
+  logic odd;
 
   assign odd = exponent[0];
-  assign half = 7'(exponent >>> 1);
 
   always_ff @(posedge core_clk) begin
     if (state == IDLE && diag_start) begin
@@ -174,725 +115,1347 @@ module diag_unit #(
     end
   end
 
-  // Lanes and their shared buses
-  logic [1:0] op_kind;
-  logic [SLOT_BITS-1:0] op_slot;
-  logic [2:0] op_row;
-  logic [2:0] op_term;
-  logic signed [24:0] op_broadcast;
-  logic signed [24:0] root_mant;
-  logic signed [9:0] root_exp;
-  logic sum_issue;
-  logic [SLOT_BITS-1:0] sum_slot;
-  logic [2:0] sum_row;
-  logic load_valid;
-  logic [2:0] load_column;
-  logic entry_valid;
-  logic [2:0] entry_row;
-  logic [2:0] entry_column;
-  logic signed [24:0] entry;
-  logic [2:0] column_index;
-  logic diagonal_write;
-  logic [2:0] diagonal_column;
-  logic [2:0] inverse_column;
-  logic [1:0] inverse_pair;
-
-  // Lane outputs, slot h of lane k at [k][h]
-  logic [SLOTS-1:0][51:0] row_sum [LANES];
-  logic [SLOTS-1:0][24:0] term_entry [LANES];
-  logic [SLOTS-1:0][24:0] column_entry [LANES];
-  logic [SLOTS-1:0][9:0] column_top [LANES];
-  logic [1:0][24:0] inverse_mant [LANES];
-  logic [1:0][9:0] inverse_exp [LANES];
-
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    diag_lane #(
-      .LANE(k),
-      .LANES(LANES)
-    ) u_lane (
-      .core_clk(core_clk),
-      .core_rst_n(core_rst_n),
-      .clear(clear),
-      .load_valid(load_valid),
-      .load_column(load_column),
-      .load_data(bank_rdata),
-      .odd(odd),
-      .op_kind(op_kind),
-      .op_slot(op_slot),
-      .op_row(op_row),
-      .op_term(op_term),
-      .op_broadcast(op_broadcast),
-      .root_mant(root_mant),
-      .root_exp(root_exp),
-      .sum_issue(sum_issue),
-      .sum_slot(sum_slot),
-      .sum_row(sum_row),
-      .entry_write(entry_valid),
-      .entry_row(entry_row),
-      .entry_column(entry_column),
-      .entry_value(entry),
-      .column_index(column_index),
-      .diagonal_write(diagonal_write),
-      .diagonal_column(diagonal_column),
-      .inverse_column(inverse_column),
-      .inverse_pair(inverse_pair),
-      .row_sum(row_sum[k]),
-      .term_entry(term_entry[k]),
-      .column_entry(column_entry[k]),
-      .column_top(column_top[k]),
-      .inverse_mant(inverse_mant[k]),
-      .inverse_exp(inverse_exp[k])
-    );
-  end
-
-  // Tile read and write counts
-  logic l_load;
-  logic [3:0] write_count;
-  logic [5:0] write_index;
+  // Tile load
   logic [3:0] read_count;
   logic [3:0] capture_count;
   logic loaded;
-  logic signed [15:0] first_diagonal;
-  logic signed [15:0] second_diagonal;
+  logic reading;
+  logic [14:0] magnitudes;
+  logic [14:0] column_magnitudes;
+  logic [4:0] widest_input;
+  logic [4:0] spread;
+  logic [5:0] input_shift;
 
   assign loaded = capture_count[3];
-  assign load_valid = (state == FACTOR) && bank_rvalid && !loaded;
-  assign load_column = capture_count[2:0];
-  assign first_diagonal = bank_rdata[15:0];
-  assign second_diagonal = bank_rdata[31:16];
+  assign reading = (state == RUN) && !read_count[3];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_count <= '0;
       capture_count <= '0;
+      magnitudes <= '0;
     end else if (state == IDLE) begin
       read_count <= '0;
       capture_count <= '0;
+      magnitudes <= '0;
     end else begin
-      if (state == FACTOR && bank_req && bank_gnt) begin
+      if (reading && bank_gnt) begin
         read_count <= read_count + 4'd1;
       end
-      if (load_valid) begin
+      if (bank_rvalid && !loaded) begin
         capture_count <= capture_count + 4'd1;
+        magnitudes <= magnitudes | column_magnitudes;
       end
     end
   end
 
-  // Pivot engine: reciprocal root
-  logic root_start;
-  logic [2:0] root_column;
-  logic signed [51:0] root_pivot;
-  logic root_fail;
-  logic [2:0] root_fail_column;
-  logic root_last;
-  logic [23:0] root_next;
-  logic [23:0] root_held;
-  logic [5:0] root_shift;
-  logic root_ready;
+  // Lower entries of the arriving column, one's complement of the negative ones
 
-  diag_rsqrt u_rsqrt (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .clear(clear),
-    .start(root_start),
-    .start_column(root_column),
-    .pivot(root_pivot),
-    .fail(root_fail),
-    .fail_column(root_fail_column),
-    .last(root_last),
-    .root_next(root_next),
-    .root(root_held),
-    .root_shift(root_shift)
+  always_comb begin
+    column_magnitudes = '0;
+    for (int r = 0; r < 8; r++) begin
+      if (r >= int'(capture_count[2:0])) begin
+        column_magnitudes = column_magnitudes
+                          | (bank_rdata[16*r +: 15] ^ {15{bank_rdata[16*r+15]}});
+      end
+    end
+  end
+
+  logic       input_found;
+  logic [3:0] input_top;
+
+  diag_leading #(.WIDTH(15)) u_input_leading (
+    .value    (magnitudes),
+    .found    (input_found),
+    .position (input_top)
   );
 
-  // Pivot engine: program of one column step
-  logic [2:0] phase;
-  logic [3:0] phases_started;
-  logic [3:0] diagonals_written;
-  logic program_run;
-  logic [3:0] program_step;
-  logic [2:0] program_column;
-  logic [5:0] scale_shift;
-  logic signed [51:0] pivot_held;
-  logic signed [15:0] pivot_next_entry;
-  logic [2:0] next_row;
-  logic [24:0] next_diagonal;
-  logic phase_start;
-  logic dots_clear;
-  logic finals_clear;
-  logic [23:0] root_now;
+  assign widest_input = input_found ? 5'(input_top) + 5'd2 : 5'd1;
 
-  logic pivot_issue;
-  logic [1:0] pivot_kind;
-  logic [2:0] pivot_row;
-  logic pivot_last;
-  logic signed [51:0] pivot_sum;
-  logic signed [24:0] pivot_entry;
-  logic square_valid;
-  logic signed [51:0] square_pivot;
-  logic entry_last;
-  logic [3:0] columns_done;
-  logic failed;
+  assign spread = {4'((6'd17 - 6'(widest_input) - 6'(odd)) >> 1), 1'b0};
+  assign input_shift = 6'(odd) + 6'(spread);
 
-  assign root_now = root_last ? root_next : root_held;
+  // Exponent of the working tile, a2 = a << input_shift at 2^e2
+  logic signed [8:0] working_exponent;
+  logic signed [8:0] half_exponent;
 
-  // Program step decode
-  logic step_valid;
-  logic [1:0] step_kind;
-  logic [2:0] step_row;
-  logic step_last;
-  logic [3:0] step_end;
-  logic [3:0] step_index;
-  logic [2:0] step_column;
+  assign working_exponent = 9'(exponent) - signed'({3'b0, input_shift});
+  assign half_exponent = working_exponent >>> 1;
 
-  assign step_index = phase_start ? 4'd0 : program_step;
-  assign step_column = phase_start ? phase : program_column;
+  // Factor store: a(r,c) as loaded, then lambda(r,c)
+  logic [27:0] factor_cell [8][8];
+  logic [2:0]  product_index;
+  logic [2:0]  product_row_a;
+  logic [2:0]  product_row_b;
+  logic [27:0] product_entry_a;
+  logic [27:0] product_entry_b;
+  logic [2:0]  init_index;
+  logic [2:0]  init_row;
+  logic [15:0] init_entry;
+  logic [2:0]  inverse_factor_index;
+  logic [2:0]  inverse_factor_row;
+  logic [27:0] inverse_factor_entry;
+  logic [27:0] product_column [8];
+
+  // The two product operands share one column selection. The single reads select the cell by
+  // its packed address, which maps to fewer cells.
+  function automatic logic [5:0] packed_address(input logic [2:0] row, input logic [2:0] column);
+    return 6'((int'(row) * (int'(row) + 1)) / 2 + int'(column));
+  endfunction
+
+  logic [27:0] factor_packed [36];
 
   always_comb begin
-    step_valid = 1'b0;
-    step_kind = PIVOT_SCALE;
-    step_row = step_column;
-    case (step_index)
-      4'd0: begin
-        step_valid = 1'b1;
-        step_row = (step_column == 3'd7) ? 3'd7 : step_column + 3'd1;
-      end
-      4'd1: begin
-        step_valid = (step_column <= 3'd6);
-        step_row = step_column;
-      end
-      4'd2: begin
-        step_valid = (step_column <= 3'd5);
-        step_row = step_column + 3'd2;
-      end
-      4'd3: begin
-        step_valid = (step_column <= 3'd6);
-        step_kind = PIVOT_SQUARE;
-        step_row = step_column + 3'd1;
-      end
-      default: begin
-        step_valid = (4'(step_column) + step_index <= 4'd8);
-        step_row = step_column + 3'(step_index - 4'd1);
-      end
-    endcase
-
-    if (step_column <= 3'd4) begin
-      step_end = 4'd8 - 4'(step_column);
-    end else if (step_column <= 3'd6) begin
-      step_end = 4'd3;
-    end else begin
-      step_end = 4'd0;
-    end
-
-    case (step_column)
-      3'd5: step_last = (step_index == 4'd2);
-      3'd6: step_last = (step_index == 4'd1);
-      3'd7: step_last = (step_index == 4'd0);
-      default: step_last = (step_index == step_end);
-    endcase
-  end
-
-  // Factor column sum engine (lanes, after the inverse finals)
-  logic final_issue;
-  logic final_ready;
-  logic [2:0] dot_phase;
-  logic [2:0] dot_term;
-  logic [SLOT_BITS-1:0] dot_slot;
-  logic dot_issue;
-  logic [1:0] dot_flight;
-  logic [2:0] dot_row;
-
-  assign dot_row = dot_phase + 3'd1;
-
-  // Slots with rows below the pivot row of this and the next column sum
-  logic [SLOTS-1:0] dot_mask;
-  logic [SLOTS-1:0] dot_mask_next;
-  logic [SLOT_BITS:0] dot_more;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      dot_mask[s] = slot_high(s) > dot_row;
-      dot_mask_next[s] = slot_high(s) > dot_row + 3'd1;
-    end
-  end
-
-  assign dot_more = next_slot(dot_mask, dot_slot);
-  assign dot_issue = running && !failed && dot_phase <= 3'd5 && columns_done > 4'(dot_phase) &&
-                     !program_run && !final_issue;
-  assign dots_clear = (dot_phase >= ((phase >= 3'd6) ? 3'd6 : phase)) && (dot_flight == '0) &&
-                      !dot_issue;
-
-  // Inverse engine (lanes, after the column sums)
-  logic [2:0] inverse_row;
-  logic [1:0] inverse_group;
-  logic [2:0] inverse_term;
-  logic [SLOT_BITS-1:0] inverse_slot;
-  logic inverse_ready;
-  logic inverse_issue;
-  logic [2:0] inverse_dot_flight [SLOTS];
-  logic sum_flight;
-  logic [SLOT_BITS-1:0] sum_flight_slot;
-  logic [2:0] final_flight;
-  logic inverse_done;
-  logic [2:0] dot_target;
-
-  assign dot_target = inverse_row + 3'd1;
-
-  // Slots with columns left of the row (sums and finals) or not right of the term (products)
-  logic [SLOTS-1:0] row_mask;
-  logic [SLOTS-1:0] term_mask;
-  logic [SLOTS-1:0] next_row_mask;
-  logic [SLOT_BITS:0] row_more;
-  logic [SLOT_BITS:0] term_more;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      row_mask[s] = slot_low(s) < inverse_row;
-      term_mask[s] = slot_low(s) <= inverse_term;
-      next_row_mask[s] = slot_low(s) <= inverse_term + 3'd1;
-    end
-  end
-
-  logic [SLOTS-1:0] row_mask_after;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      row_mask_after[s] = slot_low(s) <= inverse_row;
-    end
-  end
-
-  assign row_more = next_slot(row_mask, inverse_slot);
-  assign term_more = next_slot(term_mask, inverse_slot);
-
-  always_comb begin
-    case (inverse_group)
-      GROUP_SUM: inverse_ready = (inverse_dot_flight[inverse_slot] == '0);
-      GROUP_FINAL: inverse_ready = final_ready;
-      GROUP_DOT: inverse_ready = (final_flight == '0) && diagonals_written > 4'(inverse_row) &&
-                                 columns_done > 4'(inverse_row) && !dot_issue;
-      default: inverse_ready = 1'b0;
-    endcase
-  end
-
-  assign inverse_issue = running && !failed && inverse_ready;
-  assign final_ready = !(sum_flight && sum_flight_slot == inverse_slot) &&
-                       phases_started > 4'(inverse_row);
-  assign final_issue = running && !failed && inverse_group == GROUP_FINAL && final_ready;
-  assign inverse_done = (inverse_group == GROUP_END) && (final_flight == '0);
-  assign finals_clear = (inverse_row >= phase) ||
-                        ((inverse_row == phase - 3'd1) &&
-                         (inverse_group == GROUP_DOT || inverse_group == GROUP_END));
-
-  // Lane operation of this cycle
-  logic inverse_dot_issue;
-  logic [2:0] broadcast_row;
-
-  assign inverse_dot_issue = inverse_issue && !dot_issue && inverse_group == GROUP_DOT;
-  assign op_slot = dot_issue ? dot_slot : inverse_slot;
-  assign op_term = dot_issue ? dot_term : inverse_term;
-  assign broadcast_row = dot_issue ? dot_row : dot_target;
-  assign op_broadcast = term_entry[lane_of(broadcast_row)][slot_of(broadcast_row)];
-
-  always_comb begin
-    op_kind = OP_NONE;
-    op_row = dot_row;
-    if (dot_issue) begin
-      op_kind = OP_DOT;
-    end else if (inverse_issue && inverse_group == GROUP_FINAL) begin
-      op_kind = OP_INVERSE_FINAL;
-      op_row = inverse_row;
-    end else if (inverse_dot_issue) begin
-      op_kind = OP_INVERSE_DOT;
-      op_row = dot_target;
-    end
-  end
-
-  assign sum_issue = inverse_issue && (inverse_group == GROUP_SUM);
-  assign sum_slot = inverse_slot;
-  assign sum_row = inverse_row;
-
-  // Pivot multiplier issue: program steps, or the pivot term beside a column-sum product
-  logic [2:0] next_pivot;
-
-  assign next_pivot = dot_phase + 3'd2;
-
-  always_comb begin
-    pivot_issue = 1'b0;
-    pivot_kind = step_kind;
-    pivot_row = step_row;
-    pivot_last = step_last;
-    pivot_sum = (step_row == step_column) ? pivot_held :
-                row_sum[lane_of(step_row)][slot_of(step_row)];
-    pivot_entry = term_entry[lane_of(next_pivot)][slot_of(next_pivot)];
-    if (phase_start || program_run) begin
-      pivot_issue = step_valid;
-    end else if (dot_issue && dot_slot == slot_of(next_pivot)) begin
-      pivot_issue = 1'b1;
-      pivot_kind = PIVOT_TERM;
-      pivot_last = 1'b0;
-    end
-  end
-
-  diag_pivot u_pivot (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .clear(clear),
-    .issue(pivot_issue),
-    .issue_kind(pivot_kind),
-    .issue_row(pivot_row),
-    .issue_last(pivot_last),
-    .issue_sum(pivot_sum),
-    .issue_root(phase_start ? root_now : root_held),
-    .issue_entry(pivot_entry),
-    .scale_shift(scale_shift),
-    .pivot_load(load_valid && load_column == 3'd1),
-    .pivot_load_value(52'(second_diagonal) << (odd ? 33 : 32)),
-    .pivot_next(52'(pivot_next_entry) << (odd ? 33 : 32)),
-    .square_valid(square_valid),
-    .square_pivot(square_pivot),
-    .entry_valid(entry_valid),
-    .entry_row(entry_row),
-    .entry_last(entry_last),
-    .entry(entry)
-  );
-
-  assign entry_column = program_column;
-
-  // Pivots into the reciprocal root: a(0,0) on load, later each square
-  assign root_start = (load_valid && load_column == 3'd0) || square_valid;
-  assign root_column = square_valid ? program_column + 3'd1 : 3'd0;
-  assign root_pivot = square_valid ? square_pivot : 52'(first_diagonal) << (odd ? 33 : 32);
-
-  // A column step starts once its root is out, its column sums are complete and the previous
-  // inverse row has taken its root
-  assign phase_start = running && !failed && phases_started < 4'd8 && !program_run &&
-                       (root_last || root_ready) && loaded && dots_clear && finals_clear;
-
-  // The inverse diagonal is written from the held root one cycle after the step starts, which
-  // keeps the root's digit logic away from the lanes
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      diagonal_write <= 1'b0;
-    end else begin
-      diagonal_write <= phase_start;
-    end
-  end
-
-  assign diagonal_column = program_column;
-
-  // Root as a 25-bit mantissa, the inverse diagonal of the step
-  logic signed [24:0] diagonal_mant;
-  logic signed [9:0] diagonal_exp;
-  logic signed [24:0] root_mant_held;
-  logic signed [9:0] root_exp_held;
-
-  assign diagonal_mant = root_now[23] ? 25'sd8388608 : 25'({1'b0, root_now} << 1);
-  assign diagonal_exp = 10'({1'b0, root_shift[5:1]}) - (root_now[23] ? 10'sd30 : 10'sd31);
-  assign root_mant = root_mant_held;
-  assign root_exp = root_exp_held;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      phase <= '0;
-      phases_started <= '0;
-      program_run <= 1'b0;
-      program_step <= '0;
-      root_ready <= 1'b0;
-      columns_done <= '0;
-      diagonals_written <= '0;
-      failed <= 1'b0;
-    end else if (clear) begin
-      phase <= '0;
-      phases_started <= '0;
-      program_run <= 1'b0;
-      program_step <= '0;
-      root_ready <= 1'b0;
-      columns_done <= '0;
-      diagonals_written <= '0;
-      failed <= 1'b0;
-    end else begin
-      if (diagonal_write) begin
-        diagonals_written <= diagonals_written + 4'd1;
-      end
-      if (root_fail) begin
-        failed <= 1'b1;
-      end
-      if (phase_start) begin
-        root_ready <= 1'b0;
-      end else if (root_last) begin
-        root_ready <= 1'b1;
-      end
-      if (phase_start) begin
-        phase <= phase + 3'd1;
-        phases_started <= phases_started + 4'd1;
-        program_run <= (step_end != 4'd0);
-        program_step <= 4'd1;
-      end else if (program_run) begin
-        program_step <= program_step + 4'd1;
-        if (program_step == step_end) begin
-          program_run <= 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      product_column[r] = '0;
+      for (int c = 0; c <= r; c++) begin
+        factor_packed[r * (r + 1) / 2 + c] = factor_cell[r][c];
+        if (3'(c) == product_index) begin
+          product_column[r] = factor_cell[r][c];
         end
       end
-      if (entry_valid && entry_last) begin
-        columns_done <= columns_done + 4'd1;
+    end
+  end
+
+  assign product_entry_a = product_column[product_row_a];
+  assign product_entry_b = product_column[product_row_b];
+  assign init_entry = factor_packed[packed_address(init_row, init_index)][15:0];
+  assign inverse_factor_entry = factor_packed[packed_address(inverse_factor_row, inverse_factor_index)];
+
+  logic        lambda_valid;
+  logic [2:0]  lambda_row;
+  logic [2:0]  lambda_column;
+  logic [27:0] lambda_value;
+
+  // A loaded entry is read only as the first value of a sum, from its low 16 bits, so the load
+  // writes just those
+  for (genvar r = 0; r < 8; r++) begin : g_factor_row
+    for (genvar c = 0; c <= r; c++) begin : g_factor_column
+      always_ff @(posedge core_clk) begin
+        if (bank_rvalid && !loaded && capture_count[2:0] == 3'(c) && state == RUN) begin
+          factor_cell[r][c][15:0] <= bank_rdata[16*r +: 16];
+        end else if (lambda_valid && lambda_row == 3'(r) && lambda_column == 3'(c)) begin
+          factor_cell[r][c] <= lambda_value;
+        end
+      end
+    end
+  end
+
+  // Inverse store: partial sums T(r,j), then W(r,j), as mantissa and exponent + 32
+  logic [26:0] inverse_cell [8][8];
+  logic [2:0]  inverse_index;
+  logic [2:0]  inverse_row_x;
+  logic [2:0]  inverse_row_y;
+  logic [26:0] inverse_column [8];
+  logic signed [19:0] inverse_mant_x;
+  logic signed [19:0] inverse_mant_y;
+  logic signed [9:0]  inverse_exponent_x;
+  logic signed [9:0]  inverse_exponent_y;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      inverse_column[r] = '0;
+      for (int c = 0; c <= r; c++) begin
+        if (3'(c) == inverse_index) begin
+          inverse_column[r] = inverse_cell[r][c];
+        end
+      end
+    end
+  end
+
+  assign inverse_mant_x = inverse_column[inverse_row_x][26:7];
+  assign inverse_mant_y = inverse_column[inverse_row_y][26:7];
+  assign inverse_exponent_x = 10'(signed'(inverse_column[inverse_row_x][6:0])) - 10'sd32;
+  assign inverse_exponent_y = 10'(signed'(inverse_column[inverse_row_y][6:0])) - 10'sd32;
+
+  logic        result_valid;
+  logic [2:0]  result_row;
+  logic [2:0]  result_column;
+  logic        result_final;
+  logic signed [19:0] result_mant;
+  logic signed [9:0]  result_exponent;
+
+  // W(c,c) is the root itself, rounded to the inverse format and written as the step starts
+  logic        diagonal_write;
+  logic [2:0]  diagonal_index;
+  logic [19:0] diagonal_rounded;
+  logic        diagonal_carry;
+  logic signed [19:0] diagonal_mant;
+  logic signed [9:0]  diagonal_exponent;
+  logic [27:0] diagonal_root;
+  logic signed [5:0] diagonal_half;
+
+  assign diagonal_rounded = 20'((29'(diagonal_root) + 29'd256) >> 9);
+  assign diagonal_carry = diagonal_rounded[19];
+  assign diagonal_mant = diagonal_carry ? 20'sd262144 : diagonal_rounded;
+  assign diagonal_exponent = -10'sd32 - 10'(diagonal_half) + (diagonal_carry ? 10'sd1 : 10'sd0);
+
+  for (genvar r = 0; r < 8; r++) begin : g_inverse_row
+    for (genvar c = 0; c < r; c++) begin : g_inverse_column
+      always_ff @(posedge core_clk) begin
+        if (result_valid && result_row == 3'(r) && result_column == 3'(c)) begin
+          inverse_cell[r][c] <= {result_mant, 7'(result_exponent + 10'sd32)};
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (diagonal_write && diagonal_index == 3'(r)) begin
+        inverse_cell[r][r] <= {diagonal_mant, 7'(diagonal_exponent + 10'sd32)};
+      end
+    end
+  end
+
+  // Pivot results, two steps deep: mantissa and half exponent from the factor side, root from
+  // the inverse side
+  logic [27:0] pivot_slot_mant [2];
+  logic signed [5:0] pivot_slot_half [2];
+  logic [27:0] root_slot [2];
+  logic [3:0] root_count;
+
+  // Factor issue register
+  logic        factor_issue_valid;
+  logic        factor_issue_term;
+  logic signed [28:0] factor_issue_a;
+  logic signed [28:0] factor_issue_b;
+  logic        factor_issue_negate;
+  logic [59:0] factor_issue_addend;
+  logic        factor_issue_first;
+  logic        factor_issue_last;
+  logic [1:0]  factor_issue_dest;
+  logic [2:0]  factor_issue_row;
+  logic [2:0]  factor_issue_column;
+  logic [4:0]  factor_issue_shift;
+  logic        factor_issue_saturate;
+  logic        factor_issue_zero;
+
+  logic        sum_valid;
+  logic [1:0]  sum_dest;
+  logic [2:0]  sum_row;
+  logic [2:0]  sum_column;
+  logic        sum_positive;
+  logic [28:0] sum_mant;
+  logic signed [6:0] sum_exponent;
+  logic [27:0] pivot_mant;
+  logic signed [5:0] pivot_half;
+  logic        residual_valid;
+  logic [59:0] residual;
+  logic        factor_busy;
+
+  logic        square_valid;
+  logic [27:0] square_mant;
+  logic [23:0] square;
+  logic [11:0] seed;
+  logic        correction_valid;
+  logic signed [28:0] correction;
+
+  diag_factor u_factor (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .clear           (clear),
+    .issue_valid     (factor_issue_valid),
+    .issue_term      (factor_issue_term),
+    .issue_a         (factor_issue_a),
+    .issue_b         (factor_issue_b),
+    .issue_negate    (factor_issue_negate),
+    .issue_addend    (factor_issue_addend),
+    .issue_first     (factor_issue_first),
+    .issue_last      (factor_issue_last),
+    .issue_dest      (factor_issue_dest),
+    .issue_row       (factor_issue_row),
+    .issue_column    (factor_issue_column),
+    .issue_shift     (factor_issue_shift),
+    .issue_saturate  (factor_issue_saturate),
+    .issue_zero      (factor_issue_zero),
+    .residual_start  (square_valid),
+    .residual_mant   (square_mant),
+    .residual_square (square),
+    .lambda_valid    (lambda_valid),
+    .lambda_row      (lambda_row),
+    .lambda_column   (lambda_column),
+    .lambda_value    (lambda_value),
+    .sum_valid       (sum_valid),
+    .sum_dest        (sum_dest),
+    .sum_row         (sum_row),
+    .sum_column      (sum_column),
+    .sum_positive    (sum_positive),
+    .sum_mant        (sum_mant),
+    .sum_exponent    (sum_exponent),
+    .pivot_mant      (pivot_mant),
+    .pivot_half      (pivot_half),
+    .residual_valid  (residual_valid),
+    .residual        (residual),
+    .busy            (factor_busy)
+  );
+
+  logic pivot_start;
+
+  assign pivot_start = sum_valid && sum_dest == DEST_PIVOT && sum_positive && !failed;
+
+  diag_root u_root (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .clear            (clear),
+    .start            (pivot_start),
+    .mant             (pivot_mant),
+    .square_valid     (square_valid),
+    .square_mant      (square_mant),
+    .square           (square),
+    .seed             (seed),
+    .residual_valid   (residual_valid),
+    .residual         (residual),
+    .correction_valid (correction_valid),
+    .correction       (correction)
+  );
+
+  // Inverse issue register
+  logic        inverse_issue_valid;
+  logic signed [28:0] inverse_issue_a;
+  logic signed [19:0] inverse_issue_b;
+  logic signed [9:0]  inverse_issue_exponent;
+  logic        inverse_issue_partial_zero;
+  logic signed [19:0] inverse_issue_partial_mant;
+  logic signed [9:0]  inverse_issue_partial_exponent;
+  logic [2:0]  inverse_issue_row;
+  logic [2:0]  inverse_issue_column;
+  logic        inverse_issue_final;
+
+  logic        root_valid;
+  logic [27:0] root;
+  logic [2:0]  check_row_first;
+  logic [2:0]  check_column_first;
+  logic [2:0]  check_row_second;
+  logic [2:0]  check_column_second;
+  logic        inverse_conflict;
+  logic        inverse_draining;
+
+  diag_inverse u_inverse (
+    .core_clk               (core_clk),
+    .core_rst_n             (core_rst_n),
+    .clear                  (clear),
+    .issue_valid            (inverse_issue_valid && !correction_valid),
+    .issue_a                (inverse_issue_a),
+    .issue_b                (inverse_issue_b),
+    .issue_exponent         (inverse_issue_exponent),
+    .issue_partial_zero     (inverse_issue_partial_zero),
+    .issue_partial_mant     (inverse_issue_partial_mant),
+    .issue_partial_exponent (inverse_issue_partial_exponent),
+    .issue_row              (inverse_issue_row),
+    .issue_column           (inverse_issue_column),
+    .issue_final            (inverse_issue_final),
+    .correction_start       (correction_valid),
+    .correction             (correction),
+    .seed                   (seed),
+    .root_valid             (root_valid),
+    .root                   (root),
+    .result_valid           (result_valid),
+    .result_row             (result_row),
+    .result_column          (result_column),
+    .result_final           (result_final),
+    .result_mant            (result_mant),
+    .result_exponent        (result_exponent),
+    .check_row_first        (check_row_first),
+    .check_column_first     (check_column_first),
+    .check_row_second       (check_row_second),
+    .check_column_second    (check_column_second),
+    .conflict               (inverse_conflict),
+    .draining               (inverse_draining)
+  );
+
+  // Pivot and root slots
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      root_count <= '0;
+    end else if (clear) begin
+      root_count <= '0;
+    end else if (root_valid) begin
+      root_count <= root_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pivot_start) begin
+      pivot_slot_mant[sum_row[0]] <= pivot_mant;
+      pivot_slot_half[sum_row[0]] <= pivot_half;
+    end
+    if (root_valid) begin
+      root_slot[root_count[0]] <= root;
+    end
+  end
+
+  // L write state, declared here because the L read borrows the factor read port
+  logic        l_active;
+  logic [2:0]  l_column;
+  logic [2:0]  l_pair;
+
+  // W write state, declared here because the W read borrows the inverse read port
+  logic [5:0]  w_index;
+
+  // Factor sequencer
+  factor_phase_t factor_phase;
+  logic [2:0] factor_step;
+  logic [2:0] factor_row;
+  logic [2:0] factor_term;
+  logic [27:0] factor_root;
+  logic signed [5:0] factor_half;
+  logic [27:0] factor_pivot;
+
+  // A slot is rewritten two steps later, after this step has ended, so it is read in place
+  assign factor_root = root_slot[factor_step[0]];
+  assign factor_pivot = pivot_slot_mant[factor_step[0]];
+  assign factor_half = pivot_slot_half[factor_step[0]]
+                     + ((factor_step == 3'd0) ? 6'(spread >> 1) : 6'sd0);
+  logic [7:0] written;
+  logic [7:0] written_before;
+  logic       chain_pending;
+  logic       diagonal_pending;
+  logic       pivot_pending;
+  logic       hold_pending;
+  logic [3:0] next_row;
+  logic [2:0] dot_kind;
+  logic [2:0] job;
+  logic [2:0] job_row;
+  logic       chain_left;
+  logic       diagonal_left;
+  logic       pivot_left;
+  logic       hold_left;
+  logic       rows_left;
+  logic       dot_left;
+  logic       step_final;
+  logic [7:0] written_next;
+  logic [7:0] written_before_next;
+  logic       step_advance;
+  logic chain_valid;
+  logic [27:0] chain_entry;
+  logic held_valid;
+  logic [28:0] held_mant;
+  logic signed [6:0] held_exponent;
+  logic [3:0] inverse_started;
+
+  // Scaled sums wait here for the issue register, at most two at a time
+  logic [1:0]  queue_count;
+  logic [28:0] queue_mant [2];
+  logic signed [6:0] queue_exponent [2];
+  logic [2:0]  queue_row [2];
+  logic [2:0]  queue_column [2];
+  logic [27:0] queue_root;
+  logic signed [5:0] queue_half;
+  logic        queue_push;
+  logic        queue_pop;
+
+  assign queue_push = sum_valid && sum_dest == DEST_SUM;
+
+  // Sums end at most every other cycle and the root takes the issue register once a step, so
+  // two places are enough
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                   !(queue_push && !queue_pop && queue_count == 2'd2));
+
+  // The issue register moves on unless the root takes the product stage
+  logic factor_free;
+
+  assign factor_free = !factor_issue_valid || !square_valid;
+
+  logic step_issued;
+  logic factor_can_start;
+
+  // Operation offered to the issue register
+  logic        step_op;
+  logic        step_term;
+  logic        step_first;
+  logic        step_last;
+  logic [1:0]  step_dest;
+  logic [2:0]  step_row;
+  logic        step_ready;
+  logic        step_chain_operand;
+  logic        step_zero_product;
+  logic        step_scale_pivot;
+  logic        step_early_init;
+  logic [2:0]  term_count;
+  logic        term_ready;
+
+  // Work of a step. A sum that has started runs to its last term. Otherwise the next job is the
+  // first of: the chain scale once the held sum is in, the pivot sum once the chain scale is
+  // issued, the next row, the held sum once both of its column entries are written, the pivot
+  // scale, and last any sum that will wait for an operand. Rows go before the held sum because
+  // the inverse unit waits for them.
+  always_comb begin
+    job = JOB_NONE;
+    if (factor_phase == C_STEP && factor_can_start) begin
+      if (dot_kind != JOB_NONE) begin
+        job = dot_kind;
+      end else if (chain_pending && held_valid) begin
+        job = JOB_CHAIN;
+      end else if (pivot_pending && !chain_pending
+                   && (chain_valid || factor_step >= 3'd3)) begin
+        job = JOB_PIVOT;
+      end else if (!next_row[3]) begin
+        job = JOB_ROWS;
+      end else if (hold_pending && written[factor_step + 3'd1] && written[factor_step + 3'd2]) begin
+        job = JOB_HOLD;
+      end else if (diagonal_pending) begin
+        job = JOB_DIAG;
+      end else if (pivot_pending && !chain_pending) begin
+        job = JOB_PIVOT;
+      end else if (hold_pending) begin
+        job = JOB_HOLD;
+      end
+    end
+  end
+
+  assign job_row = (dot_kind == JOB_ROWS) ? factor_row : next_row[2:0];
+
+  always_comb begin
+    step_op = 1'b0;
+    step_term = 1'b0;
+    step_first = (factor_term == 3'd0);
+    step_last = 1'b0;
+    step_dest = DEST_SUM;
+    step_row = job_row;
+    step_ready = 1'b1;
+    step_chain_operand = 1'b0;
+    step_zero_product = 1'b0;
+    step_scale_pivot = 1'b0;
+    step_early_init = 1'b0;
+    term_count = factor_step;
+    product_index = factor_term;
+    product_row_a = job_row;
+    product_row_b = factor_step;
+    init_index = factor_step;
+    init_row = job_row;
+
+    case (job)
+      JOB_PIVOT: begin
+        product_row_a = factor_step + 3'd1;
+        product_row_b = factor_step + 3'd1;
+      end
+      JOB_HOLD: begin
+        product_row_a = factor_step + 3'd2;
+        product_row_b = factor_step + 3'd1;
+      end
+      default: begin
+      end
+    endcase
+
+    // A term on the current or the previous column waits for both of its entries
+    term_ready = 1'b1;
+    if (factor_term == factor_step) begin
+      term_ready = written[product_row_a] && written[product_row_b];
+    end else if (factor_step != 3'd0 && factor_term == factor_step - 3'd1) begin
+      term_ready = written_before[product_row_a] && written_before[product_row_b];
+    end
+
+    if (factor_phase == C_PRE_PIVOT) begin
+      step_op = capture_count != 4'd0;
+      step_term = 1'b1;
+      step_last = 1'b1;
+      step_dest = DEST_PIVOT;
+      step_row = 3'd0;
+      step_zero_product = 1'b1;
+      step_early_init = 1'b1;
+      init_index = 3'd0;
+      init_row = 3'd0;
+    end else if (factor_phase == C_PRE_HOLD) begin
+      step_op = loaded;
+      step_term = 1'b1;
+      step_last = 1'b1;
+      step_dest = DEST_HOLD;
+      step_row = 3'd1;
+      step_zero_product = 1'b1;
+      init_index = 3'd0;
+      init_row = 3'd1;
+    end else begin
+      case (job)
+        JOB_CHAIN: begin
+          step_op = 1'b1;
+          step_row = factor_step + 3'd1;
+        end
+        JOB_DIAG: begin
+          step_op = 1'b1;
+          step_row = factor_step;
+          step_scale_pivot = 1'b1;
+        end
+        JOB_PIVOT: begin
+          step_op = 1'b1;
+          step_term = 1'b1;
+          step_dest = DEST_PIVOT;
+          step_row = factor_step + 3'd1;
+          step_last = (factor_term == factor_step);
+          step_chain_operand = step_last;
+          step_ready = step_last ? chain_valid : term_ready;
+          init_index = factor_step + 3'd1;
+          init_row = factor_step + 3'd1;
+        end
+        JOB_ROWS: begin
+          step_op = 1'b1;
+          step_term = 1'b1;
+          step_dest = DEST_SUM;
+          term_count = (factor_step == 3'd0) ? 3'd1 : factor_step;
+          step_last = (factor_term == term_count - 3'd1);
+          step_zero_product = (factor_step == 3'd0);
+          step_ready = step_zero_product || term_ready;
+        end
+        JOB_HOLD: begin
+          step_op = 1'b1;
+          step_term = 1'b1;
+          step_dest = DEST_HOLD;
+          step_row = factor_step + 3'd2;
+          step_last = (factor_term == factor_step);
+          step_ready = term_ready;
+          init_index = factor_step + 3'd1;
+          init_row = factor_step + 3'd2;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // The factor sequencer is done during the L write, which takes over its product read port
+    if (l_active) begin
+      product_index = l_column;
+      product_row_a = {l_pair[1:0], 1'b0};
+      product_row_b = {l_pair[1:0], 1'b1};
+    end
+  end
+
+  // Scale operands: rounding half as the addend, shift counted from 27
+  function automatic logic signed [8:0] scale_shift(input logic signed [5:0] half,
+                                                   input logic signed [6:0] mant_exponent,
+                                                   input logic pivot);
+    if (pivot) begin
+      return 9'sd41 - 9'(half);
+    end
+    return 9'sd41 + 9'(half) - 9'(mant_exponent);
+  endfunction
+
+  logic signed [8:0] scale_full;
+  logic        scale_from_queue;
+  logic        issue_now;
+  logic signed [28:0] scale_a;
+  logic [2:0]  scale_row;
+
+  assign scale_from_queue = (queue_count != 2'd0);
+
+  // A queued sum may belong to the step before, whose root and half exponent are still in their
+  // slots
+  assign queue_root = root_slot[queue_column[0][0]];
+  assign queue_half = pivot_slot_half[queue_column[0][0]]
+                    + ((queue_column[0] == 3'd0) ? 6'(spread >> 1) : 6'sd0);
+
+  always_comb begin
+    if (scale_from_queue) begin
+      scale_full = scale_shift(queue_half, queue_exponent[0], 1'b0);
+      scale_a = queue_mant[0];
+      scale_row = queue_row[0];
+    end else if (step_scale_pivot) begin
+      scale_full = scale_shift(factor_half, 7'sd0, 1'b1);
+      scale_a = {1'b0, factor_pivot};
+      scale_row = step_row;
+    end else begin
+      scale_full = scale_shift(factor_half, held_exponent, 1'b0);
+      scale_a = held_mant;
+      scale_row = step_row;
+    end
+  end
+
+  // Initial value of a sum, a(r,c) << (input shift + 38). The first pivot is formed before the
+  // input shift is known and takes it later through its half exponent.
+  logic [59:0] init_value;
+
+  assign init_value = 60'(signed'(init_entry)) << (6'd38 + (step_early_init ? 6'(odd) : input_shift));
+
+  assign issue_now = factor_free && (scale_from_queue
+                     || (step_op && step_ready && !failed));
+  assign queue_pop = factor_free && scale_from_queue;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      factor_issue_valid <= 1'b0;
+    end else if (clear) begin
+      factor_issue_valid <= 1'b0;
+    end else if (factor_free) begin
+      factor_issue_valid <= issue_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (factor_free) begin
+      if (scale_from_queue || !step_term) begin
+        factor_issue_term <= 1'b0;
+        factor_issue_a <= scale_a;
+        factor_issue_b <= {1'b0, scale_from_queue ? queue_root : factor_root};
+        factor_issue_negate <= 1'b0;
+        factor_issue_first <= 1'b0;
+        factor_issue_last <= 1'b0;
+        factor_issue_row <= scale_row;
+        factor_issue_column <= scale_from_queue ? queue_column[0] : factor_step;
+        factor_issue_saturate <= (scale_full <= 9'sd26);
+        factor_issue_zero <= (scale_full >= 9'sd59);
+        factor_issue_shift <= 5'(scale_full - 9'sd27);
+        factor_issue_addend <= (scale_full >= 9'sd27 && scale_full <= 9'sd58)
+                             ? (60'd1 << (scale_full - 9'sd1)) : '0;
+      end else begin
+        factor_issue_term <= 1'b1;
+        factor_issue_a <= step_chain_operand ? 29'(signed'(chain_entry))
+                                             : 29'(signed'(product_entry_a));
+        factor_issue_b <= step_zero_product ? '0
+                        : step_chain_operand ? 29'(signed'(chain_entry))
+                                             : 29'(signed'(product_entry_b));
+        factor_issue_negate <= 1'b1;
+        factor_issue_first <= step_first;
+        factor_issue_last <= step_last;
+        factor_issue_dest <= step_dest;
+        factor_issue_row <= step_row;
+        factor_issue_column <= factor_step;
+        factor_issue_addend <= step_first ? init_value : '0;
+        factor_issue_saturate <= 1'b0;
+        factor_issue_zero <= 1'b0;
+        factor_issue_shift <= '0;
+      end
+    end
+  end
+
+  // Job bookkeeping
+
+  assign step_issued = issue_now && !scale_from_queue;
+  assign factor_can_start = root_count > 4'(factor_step)
+                            && (factor_step == 3'd0 || inverse_started >= 4'(factor_step));
+
+  // Jobs left after this cycle's issue, so that a step ends with its last issue
+  always_comb begin
+    chain_left = chain_pending && !(step_issued && job == JOB_CHAIN);
+    diagonal_left = diagonal_pending && !(step_issued && job == JOB_DIAG);
+    pivot_left = pivot_pending && !(step_issued && job == JOB_PIVOT);
+    hold_left = hold_pending && !(step_issued && job == JOB_HOLD);
+    rows_left = !next_row[3] && !(step_issued && job == JOB_ROWS && dot_kind == JOB_NONE
+                                  && next_row[2:0] == 3'd7);
+    dot_left = (dot_kind != JOB_NONE || (step_issued && step_term)) && !(step_issued && step_last);
+  end
+
+  assign step_final = factor_phase == C_STEP && step_issued
+                      && !chain_left && !diagonal_left && !pivot_left && !hold_left && !rows_left
+                      && !dot_left;
+  assign step_advance = step_final && factor_step != 3'd7;
+
+  always_comb begin
+    written_next = written;
+    written_before_next = written_before;
+    if (lambda_valid && lambda_column == factor_step) begin
+      written_next[lambda_row] = 1'b1;
+    end
+    if (lambda_valid && lambda_column == factor_step - 3'd1) begin
+      written_before_next[lambda_row] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      factor_phase <= C_PRE_PIVOT;
+      factor_step <= '0;
+      factor_row <= '0;
+      factor_term <= '0;
+      written <= '0;
+      written_before <= '0;
+      chain_valid <= 1'b0;
+      dot_kind <= JOB_NONE;
+      chain_pending <= 1'b0;
+      diagonal_pending <= 1'b0;
+      pivot_pending <= 1'b0;
+      hold_pending <= 1'b0;
+      next_row <= '0;
+    end else if (clear) begin
+      factor_phase <= C_PRE_PIVOT;
+      factor_step <= '0;
+      factor_row <= '0;
+      factor_term <= '0;
+      written <= '0;
+      written_before <= '0;
+      chain_valid <= 1'b0;
+      dot_kind <= JOB_NONE;
+      chain_pending <= 1'b0;
+      diagonal_pending <= 1'b0;
+      pivot_pending <= 1'b0;
+      hold_pending <= 1'b0;
+      next_row <= '0;
+    end else begin
+      if (step_advance) begin
+        written <= '0;
+        written_before <= written_next;
+        chain_valid <= 1'b0;
+      end else begin
+        written <= written_next;
+        written_before <= written_before_next;
+        if (lambda_valid && lambda_column == factor_step && lambda_row == factor_step + 3'd1) begin
+          chain_valid <= 1'b1;
+        end
+      end
+
+      if (step_issued && step_term) begin
+        factor_term <= step_last ? 3'd0 : factor_term + 3'd1;
+      end
+
+      case (factor_phase)
+        C_PRE_PIVOT: begin
+          if (step_issued) begin
+            factor_phase <= C_PRE_HOLD;
+          end
+        end
+        C_PRE_HOLD: begin
+          if (step_issued) begin
+            factor_phase <= C_STEP;
+          end
+        end
+        C_STEP: begin
+          if (step_issued) begin
+            case (job)
+              JOB_CHAIN: chain_pending <= 1'b0;
+              JOB_DIAG: diagonal_pending <= 1'b0;
+              default: begin
+              end
+            endcase
+            if (step_term && dot_kind == JOB_NONE) begin
+              dot_kind <= job;
+              case (job)
+                JOB_PIVOT: pivot_pending <= 1'b0;
+                JOB_HOLD: hold_pending <= 1'b0;
+                JOB_ROWS: begin
+                  factor_row <= next_row[2:0];
+                  next_row <= next_row + 4'd1;
+                end
+                default: begin
+                end
+              endcase
+            end
+            if (step_term && step_last) begin
+              dot_kind <= JOB_NONE;
+            end
+          end
+          if (step_final) begin
+            if (factor_step == 3'd7) begin
+              factor_phase <= C_DRAIN;
+            end else begin
+              factor_step <= factor_step + 3'd1;
+              chain_pending <= (factor_step != 3'd6);
+              diagonal_pending <= 1'b1;
+              pivot_pending <= (factor_step != 3'd6);
+              hold_pending <= (factor_step <= 3'd4);
+              next_row <= (factor_step <= 3'd4) ? 4'(factor_step) + 4'd3 : 4'd8;
+            end
+          end
+        end
+        C_DRAIN: begin
+          if (!factor_busy && queue_count == 2'd0 && !queue_push) begin
+            factor_phase <= C_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // The first step's work is set when the preamble ends
+      if (factor_phase == C_PRE_HOLD && step_issued) begin
+        chain_pending <= 1'b1;
+        diagonal_pending <= 1'b1;
+        pivot_pending <= 1'b1;
+        hold_pending <= 1'b1;
+        next_row <= 4'd2;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (phase_start) begin
-      program_column <= phase;
-      scale_shift <= 6'd46 - {1'b0, root_shift[5:1]};
-      root_mant_held <= diagonal_mant;
-      root_exp_held <= diagonal_exp;
-      pivot_next_entry <= next_diagonal[15:0];
-    end
-    if (load_valid && load_column == 3'd0) begin
-      pivot_held <= 52'(first_diagonal) << (odd ? 33 : 32);
-    end else if (square_valid) begin
-      pivot_held <= square_pivot;
+    if (lambda_valid && lambda_row == factor_step + 3'd1 && lambda_column == factor_step) begin
+      chain_entry <= lambda_value;
     end
   end
 
-  // Diagonal a of the pivot after next, read as a step starts
-  assign next_row = phase + 3'd2;
-  assign next_diagonal = column_entry[lane_of(next_row)][slot_of(next_row)];
-
-  // Column port: reload after a scale, next pivot a on a step start, L on write
-  always_comb begin
-    if (entry_valid) begin
-      column_index = program_column + 3'd1;
-    end else if (state == WRITE_L || columns_done == 4'd8) begin
-      column_index = 3'(write_count);
-    end else begin
-      column_index = phase + 3'd2;
-    end
-  end
-
-  // Column-sum engine sequence
+  // Held sum for the next chain scale
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      dot_phase <= '0;
-      dot_term <= '0;
-      dot_slot <= dot_start();
-      dot_flight <= '0;
+      held_valid <= 1'b0;
     end else if (clear) begin
-      dot_phase <= '0;
-      dot_term <= '0;
-      dot_slot <= dot_start();
-      dot_flight <= '0;
-    end else begin
-      dot_flight <= {dot_flight[0], dot_issue};
-      if (dot_issue) begin
-        if (dot_more[SLOT_BITS]) begin
-          dot_slot <= dot_more[SLOT_BITS-1:0];
-        end else if (dot_term != dot_phase) begin
-          dot_term <= dot_term + 3'd1;
-          dot_slot <= first_slot(dot_mask);
-        end else begin
-          dot_phase <= dot_phase + 3'd1;
-          dot_term <= '0;
-          dot_slot <= first_slot(dot_mask_next);
-        end
-      end
+      held_valid <= 1'b0;
+    end else if (sum_valid && sum_dest == DEST_HOLD) begin
+      held_valid <= 1'b1;
+    end else if (step_issued && job == JOB_CHAIN) begin
+      held_valid <= 1'b0;
     end
   end
 
-  // Inverse engine sequence
+  always_ff @(posedge core_clk) begin
+    if (sum_valid && sum_dest == DEST_HOLD) begin
+      held_mant <= sum_mant;
+      held_exponent <= sum_exponent;
+    end
+  end
+
+  // Scale queue
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      inverse_row <= '0;
-      inverse_group <= GROUP_DOT;
-      inverse_term <= '0;
-      inverse_slot <= '0;
-      for (int h = 0; h < SLOTS; h++) begin
-        inverse_dot_flight[h] <= '0;
-      end
-      sum_flight <= 1'b0;
-      sum_flight_slot <= '0;
-      final_flight <= '0;
+      queue_count <= '0;
     end else if (clear) begin
-      inverse_row <= '0;
-      inverse_group <= GROUP_DOT;
-      inverse_term <= '0;
-      inverse_slot <= '0;
-      for (int h = 0; h < SLOTS; h++) begin
-        inverse_dot_flight[h] <= '0;
-      end
-      sum_flight <= 1'b0;
-      sum_flight_slot <= '0;
-      final_flight <= '0;
+      queue_count <= '0;
     end else begin
-      for (int h = 0; h < SLOTS; h++) begin
-        inverse_dot_flight[h] <= {inverse_dot_flight[h][1:0],
-                                  inverse_dot_issue && inverse_slot == SLOT_BITS'(h)};
-      end
-      sum_flight <= sum_issue;
-      sum_flight_slot <= inverse_slot;
-      final_flight <= {final_flight[1:0], inverse_issue && inverse_group == GROUP_FINAL};
-      if (inverse_issue) begin
-        case (inverse_group)
-          GROUP_SUM, GROUP_FINAL: begin
-            if (row_more[SLOT_BITS]) begin
-              inverse_slot <= row_more[SLOT_BITS-1:0];
-            end else begin
-              inverse_slot <= first_slot(row_mask);
-              inverse_group <= (inverse_group == GROUP_SUM) ? GROUP_FINAL :
-                               (inverse_row == 3'd7) ? GROUP_END : GROUP_DOT;
-              if (inverse_group == GROUP_FINAL) begin
-                inverse_slot <= first_slot(term_mask);
-              end
-            end
-          end
-          default: begin
-            if (term_more[SLOT_BITS]) begin
-              inverse_slot <= term_more[SLOT_BITS-1:0];
-            end else if (inverse_term != inverse_row) begin
-              inverse_slot <= first_slot(next_row_mask);
-              inverse_term <= inverse_term + 3'd1;
-            end else begin
-              inverse_slot <= first_slot(row_mask_after);
-              inverse_term <= '0;
-              inverse_row <= inverse_row + 3'd1;
-              inverse_group <= GROUP_SUM;
-            end
-          end
-        endcase
+      queue_count <= queue_count + (queue_push ? 2'd1 : 2'd0) - (queue_pop ? 2'd1 : 2'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (queue_pop) begin
+      queue_mant[0] <= queue_mant[1];
+      queue_exponent[0] <= queue_exponent[1];
+      queue_row[0] <= queue_row[1];
+      queue_column[0] <= queue_column[1];
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue_mant[0] <= sum_mant;
+        queue_exponent[0] <= sum_exponent;
+        queue_row[0] <= sum_row;
+        queue_column[0] <= sum_column;
+      end else begin
+        queue_mant[1] <= sum_mant;
+        queue_exponent[1] <= sum_exponent;
+        queue_row[1] <= sum_row;
+        queue_column[1] <= sum_column;
       end
     end
   end
 
-  // Largest factor entry width, for L
-  logic [4:0] widest;
-  logic [4:0] entry_bits;
-  logic [24:0] entry_magnitude;
-
-  assign entry_magnitude = entry[24] ? ~entry : entry;
-
-  always_comb begin
-    entry_bits = 5'd1;
-    for (int i = 0; i < 24; i++) begin
-      if (entry_magnitude[i]) begin
-        entry_bits = 5'(i + 2);
-      end
+  // Failed pivot
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      failed <= 1'b0;
+      fail_column <= '0;
+    end else if (clear) begin
+      failed <= 1'b0;
+    end else if (sum_valid && sum_dest == DEST_PIVOT && !sum_positive && !failed) begin
+      failed <= 1'b1;
+      fail_column <= sum_row;
     end
   end
+
+  // Largest factor entry, for the L tile shift
+  logic [26:0] factor_magnitudes;
 
   always_ff @(posedge core_clk) begin
     if (state == IDLE) begin
-      widest <= 5'd1;
-    end else if (entry_valid && entry_bits > widest) begin
-      widest <= entry_bits;
+      factor_magnitudes <= '0;
+    end else if (lambda_valid) begin
+      factor_magnitudes <= factor_magnitudes | (lambda_value[26:0] ^ {27{lambda_value[27]}});
     end
   end
 
-  // L column formatting: round to 16 bits at the shift that fits the widest entry
-  logic [127:0] l_word;
-  logic signed [8:0] l_exp;
+  // Inverse sequencer: row c of W is scaled first, then its products go into the rows below in
+  // the order the factor entries arrive, each row starting at the diagonal column so that the new
+  // row has time to be written
+  inverse_phase_t inverse_phase;
+  logic [2:0] inverse_step;
+  logic [2:0] inverse_row;
+  logic [2:0] inverse_term;
+  logic [27:0] inverse_root;
+  logic signed [5:0] inverse_half;
+  logic [27:0] scale_root;
+  logic signed [5:0] scale_half;
 
-  // Column 0 goes to the port register as the last column completes, then one per grant
-  assign l_load = (state == FACTOR && !failed && columns_done == 4'd8) ||
-                  (state == WRITE_L && bank_gnt);
+  // The first scale of a step goes in the cycle of the step start, from the slots
+  assign scale_root = (inverse_phase == W_START) ? diagonal_root : inverse_root;
+  assign scale_half = (inverse_phase == W_START) ? diagonal_half : inverse_half;
+  logic inverse_free;
+  logic inverse_op;
+  logic inverse_ready;
+  logic inverse_issue_now;
+  logic lambda_ready;
 
-  assign l_exp = 9'(half) + 9'(widest) - 9'sd32;
+  assign inverse_free = !inverse_issue_valid || !correction_valid;
+  assign lambda_ready = (4'(factor_step) > 4'(inverse_step) + 4'd1)
+                        || (factor_step == inverse_step + 3'd1 && written_before[inverse_row])
+                        || (factor_step == inverse_step && written[inverse_row]);
 
-  for (genvar r = 0; r < 8; r++) begin : g_l_format
-    logic signed [24:0] value;
-    logic [24:0] normal;
-    logic signed [17:0] rounded;
+  // Cells that the candidate operation reads
+  assign check_row_first = inverse_step;
+  assign check_column_first = inverse_term;
+  assign check_row_second = (inverse_phase == W_UPDATE) ? inverse_row : inverse_step;
+  assign check_column_second = inverse_term;
 
-    // Bring the widest entry's sign to bit 24, keep one guard bit below 16
-    assign value = column_entry[lane_of(3'(r))][slot_of(3'(r))];
-    assign normal = value << (5'd25 - widest);
-    assign rounded = (18'(signed'(normal[24:8])) + 18'sd1) >>> 1;
-    assign l_word[16*r +: 16] = (rounded > 18'sd32767) ? 16'h7fff : rounded[15:0];
-  end
+  always_comb begin
+    inverse_op = 1'b0;
+    inverse_ready = 1'b1;
+    inverse_index = inverse_term;
+    inverse_row_x = inverse_step;
+    inverse_row_y = inverse_row;
+    inverse_factor_index = inverse_step;
+    inverse_factor_row = inverse_row;
+    case (inverse_phase)
+      W_START: begin
+        inverse_op = diagonal_write && inverse_step != 3'd0;
+      end
+      W_SCALE: begin
+        inverse_op = 1'b1;
+      end
+      W_UPDATE: begin
+        inverse_op = 1'b1;
+        inverse_ready = lambda_ready;
+      end
+      default: begin
+      end
+    endcase
+    if (inverse_issue_valid
+        && ((inverse_issue_row == check_row_first && inverse_issue_column == check_column_first)
+            || (inverse_issue_row == check_row_second
+                && inverse_issue_column == check_column_second))) begin
+      inverse_ready = 1'b0;
+    end
+    if (inverse_conflict) begin
+      inverse_ready = 1'b0;
+    end
 
-  // W formatting: one exponent for the tile, nine bits of headroom below the largest entry
-  logic signed [9:0] largest_top;
-  wire signed [9:0] tops [8];
-  logic signed [9:0] pair_top [4];
-  logic signed [9:0] half_top [2];
-  logic signed [11:0] top_limit;
-  logic signed [10:0] w_exp_full;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_tops
-    for (genvar h = 0; h < SLOTS; h++) begin : g_slot
-      assign tops[k * SLOTS + h] = column_top[k][h];
+    // The inverse sequencer is done during the W write, which takes over its read port
+    if (inverse_phase == W_DONE) begin
+      inverse_index = w_index[4:2];
+      inverse_row_x = {w_index[1:0], 1'b0};
+      inverse_row_y = {w_index[1:0], 1'b1};
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_pair_top
-    assign pair_top[k] = (tops[2*k] > tops[2*k+1]) ? tops[2*k] : tops[2*k+1];
-  end
-
-  assign half_top[0] = (pair_top[0] > pair_top[1]) ? pair_top[0] : pair_top[1];
-  assign half_top[1] = (pair_top[2] > pair_top[3]) ? pair_top[2] : pair_top[3];
-
-  always_ff @(posedge core_clk) begin
-    largest_top <= (half_top[0] > half_top[1]) ? half_top[0] : half_top[1];
-  end
-
-  assign top_limit = 12'(largest_top) + 12'sd9;
-  assign w_exp_full = 11'(largest_top) - 11'(half) + 11'sd9;
-
-  // Read stage: a row pair of one inverse column, one word ahead of the port register
-  logic [5:0] fetch_index;
-  logic fetched;
-  logic [4:0] fetched_index;
-  logic signed [24:0] fetched_mant [2];
-  logic signed [9:0] fetched_exp [2];
-  logic word_free;
-  logic fetch;
-  logic [31:0] w_word;
-
-  assign inverse_column = fetch_index[4:2];
-  assign inverse_pair = fetch_index[1:0];
-  assign word_free = !panel_req || panel_gnt;
-  // W starts once the inverse is complete and the buffer is released, then runs to its end
-  assign fetch = (state == WRITE_W) && (fetch_index != '0 || (inverse_done && diag_w_allowed)) &&
-                 !fetch_index[5] && (!fetched || word_free);
+  assign inverse_issue_now = inverse_free && inverse_op && inverse_ready && !failed;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      fetch_index <= '0;
-      fetched <= 1'b0;
-    end else if (state != WRITE_W) begin
-      fetch_index <= '0;
-      fetched <= 1'b0;
-    end else if (fetch) begin
-      fetch_index <= fetch_index + 6'd1;
-      fetched <= 1'b1;
-    end else if (word_free) begin
-      fetched <= 1'b0;
+      inverse_issue_valid <= 1'b0;
+    end else if (clear) begin
+      inverse_issue_valid <= 1'b0;
+    end else if (inverse_free) begin
+      inverse_issue_valid <= inverse_issue_now;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (fetch) begin
-      fetched_index <= fetch_index[4:0];
-      for (int p = 0; p < 2; p++) begin
-        fetched_mant[p] <= inverse_mant[lane_of(inverse_column)][p];
-        fetched_exp[p] <= inverse_exp[lane_of(inverse_column)][p];
+    if (inverse_free) begin
+      case (inverse_phase)
+        W_START, W_SCALE: begin
+          inverse_issue_a <= -{1'b0, scale_root};
+          inverse_issue_b <= inverse_mant_x;
+          inverse_issue_exponent <= inverse_exponent_x - 10'sd41 - 10'(scale_half);
+          inverse_issue_partial_zero <= 1'b1;
+          inverse_issue_row <= inverse_step;
+          inverse_issue_column <= inverse_term;
+        end
+        default: begin
+          inverse_issue_a <= 29'(signed'(inverse_factor_entry));
+          inverse_issue_b <= inverse_mant_x;
+          inverse_issue_exponent <= inverse_exponent_x;
+          inverse_issue_partial_zero <= (inverse_term == inverse_step) || (inverse_mant_y == '0);
+          inverse_issue_row <= inverse_row;
+          inverse_issue_column <= inverse_term;
+        end
+      endcase
+      inverse_issue_final <= (inverse_phase != W_UPDATE);
+      if (inverse_phase == W_UPDATE && inverse_term != inverse_step) begin
+        inverse_issue_partial_mant <= inverse_mant_y;
+        inverse_issue_partial_exponent <= inverse_exponent_y;
+      end else begin
+        inverse_issue_partial_mant <= '0;
+        inverse_issue_partial_exponent <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      inverse_phase <= W_START;
+      inverse_step <= '0;
+      inverse_row <= '0;
+      inverse_term <= '0;
+      inverse_started <= '0;
+    end else if (clear) begin
+      inverse_phase <= W_START;
+      inverse_step <= '0;
+      inverse_row <= '0;
+      inverse_term <= '0;
+      inverse_started <= '0;
+    end else begin
+      case (inverse_phase)
+        W_START: begin
+          if (diagonal_write) begin
+            inverse_started <= 4'(inverse_step) + 4'd1;
+            inverse_row <= inverse_step + 3'd1;
+            if (inverse_step == 3'd0) begin
+              inverse_term <= inverse_step;
+              inverse_phase <= W_UPDATE;
+            end else if (!inverse_issue_now) begin
+              inverse_term <= '0;
+              inverse_phase <= W_SCALE;
+            end else if (inverse_step == 3'd1) begin
+              inverse_term <= inverse_step;
+              inverse_phase <= W_UPDATE;
+            end else begin
+              inverse_term <= 3'd1;
+              inverse_phase <= W_SCALE;
+            end
+          end
+        end
+        W_SCALE: begin
+          if (inverse_issue_now) begin
+            if (inverse_term == inverse_step - 3'd1) begin
+              inverse_term <= inverse_step;
+              inverse_phase <= (inverse_step == 3'd7) ? W_DRAIN : W_UPDATE;
+            end else begin
+              inverse_term <= inverse_term + 3'd1;
+            end
+          end
+        end
+        W_UPDATE: begin
+          if (inverse_issue_now) begin
+            if (inverse_term == inverse_step - 3'd1 || inverse_step == 3'd0) begin
+              inverse_term <= inverse_step;
+              if (inverse_row == 3'd7) begin
+                inverse_term <= '0;
+                inverse_step <= inverse_step + 3'd1;
+                inverse_phase <= W_START;
+              end else begin
+                inverse_row <= inverse_row + 3'd1;
+              end
+            end else if (inverse_term == inverse_step) begin
+              inverse_term <= '0;
+            end else begin
+              inverse_term <= inverse_term + 3'd1;
+            end
+          end
+        end
+        W_DRAIN: begin
+          if (!inverse_issue_valid && !inverse_draining) begin
+            inverse_phase <= W_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The first root is formed before the input shift is known, which its step takes from the
+  // whole loaded tile
+  assign diagonal_write = (inverse_phase == W_START) && root_count > 4'(inverse_step) && !failed
+                          && !clear && loaded;
+  assign diagonal_index = inverse_step;
+  assign diagonal_root = root_slot[inverse_step[0]];
+  assign diagonal_half = pivot_slot_half[inverse_step[0]]
+                       + ((inverse_step == 3'd0) ? 6'(spread >> 1) : 6'sd0);
+
+  always_ff @(posedge core_clk) begin
+    if (inverse_phase == W_START && root_count > 4'(inverse_step)) begin
+      inverse_root <= root_slot[inverse_step[0]];
+      inverse_half <= pivot_slot_half[inverse_step[0]]
+                    + ((inverse_step == 3'd0) ? 6'(spread >> 1) : 6'sd0);
+    end
+  end
+
+  // Largest exponent of W for the tile exponent, partial sums excluded
+  logic signed [9:0] inverse_top;
+
+  logic signed [9:0] result_top;
+
+  assign result_top = (result_valid && result_final && result_mant != '0
+                       && result_exponent > inverse_top) ? result_exponent : inverse_top;
+
+  always_ff @(posedge core_clk) begin
+    if (state == IDLE) begin
+      inverse_top <= -10'sd128;
+    end else if (diagonal_write && diagonal_exponent > result_top) begin
+      inverse_top <= diagonal_exponent;
+    end else begin
+      inverse_top <= result_top;
+    end
+  end
+
+
+  // L write: two rows a cycle into the port word, then one grant per word
+  logic        l_writing;
+  logic        l_written;
+  logic        l_assembled;
+  logic        l_fetched;
+  logic [1:0]  l_fetched_pair;
+  logic [27:0] l_entry [2];
+  logic [4:0]  l_widest;
+  logic [3:0]  l_shift;
+  logic signed [8:0] l_exponent;
+
+  logic       l_found;
+  logic [4:0] l_top;
+
+  diag_leading #(.WIDTH(27)) u_factor_leading (
+    .value    (factor_magnitudes),
+    .found    (l_found),
+    .position (l_top)
+  );
+
+  assign l_widest = l_found ? l_top + 5'd2 : 5'd1;
+
+  assign l_shift = 4'(l_widest - 5'd16);
+  assign l_exponent = 9'(half_exponent) - 9'sd19 + 9'(l_shift);
+  assign l_active = (factor_phase == C_DONE) && !failed && !l_written;
+
+  function automatic logic [15:0] round_entry(input logic [27:0] value, input logic [3:0] shift,
+                                              input logic keep);
+    logic signed [28:0] doubled;
+    logic signed [17:0] window;
+    logic signed [17:0] rounded;
+    doubled = {value, 1'b0};
+    window = 18'(doubled >>> shift);
+    rounded = (window + 18'sd1) >>> 1;
+    if (!keep) begin
+      return '0;
+    end
+    return (rounded > 18'sd32767) ? 16'h7fff : rounded[15:0];
+  endfunction
+
+  // A word is requested while its last pair is rounded, and the next word's first pair is read in
+  // the cycle of its grant, so a word takes five cycles
+  logic l_fetch;
+  logic l_request;
+  logic [2:0] l_write_column;
+  logic [2:0] l_fetched_column;
+
+  assign l_fetch = l_active && !l_pair[2] && !l_assembled && (!l_writing || bank_gnt);
+  assign l_request = l_pair[2] && l_fetched && !l_assembled;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      l_writing <= 1'b0;
+      l_written <= 1'b0;
+      l_assembled <= 1'b0;
+      l_column <= '0;
+      l_pair <= '0;
+      l_fetched <= 1'b0;
+    end else if (state == IDLE) begin
+      l_writing <= 1'b0;
+      l_written <= 1'b0;
+      l_assembled <= 1'b0;
+      l_column <= '0;
+      l_pair <= '0;
+      l_fetched <= 1'b0;
+    end else begin
+      l_fetched <= l_fetch;
+      if (l_fetch) begin
+        l_pair <= l_pair + 3'd1;
+      end
+      if (l_request) begin
+        l_pair <= '0;
+        l_column <= l_column + 3'd1;
+        l_assembled <= (l_column == 3'd7);
+      end
+      if (l_request) begin
+        l_writing <= 1'b1;
+      end else if (l_writing && bank_gnt) begin
+        l_writing <= 1'b0;
+        if (l_write_column == 3'd7) begin
+          l_written <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (l_request) begin
+      l_write_column <= l_column;
+    end
+    if (l_fetch) begin
+      l_entry[0] <= product_entry_a;
+      l_entry[1] <= product_entry_b;
+      l_fetched_pair <= l_pair[1:0];
+      l_fetched_column <= l_column;
+    end
+    if (l_fetched) begin
+      bank_wdata[32*l_fetched_pair +: 16] <=
+          round_entry(l_entry[0], l_shift, {l_fetched_pair, 1'b0} >= l_fetched_column);
+      bank_wdata[32*l_fetched_pair+16 +: 16] <=
+          round_entry(l_entry[1], l_shift, {l_fetched_pair, 1'b1} >= l_fetched_column);
+    end
+  end
+
+  // W write: one word ahead of the port register
+  logic        w_started;
+  logic        w_written;
+  logic        w_fetch;
+  logic        w_fetched;
+  logic [4:0]  w_fetched_index;
+  logic signed [19:0] w_mant [2];
+  logic signed [9:0]  w_exponent [2];
+  logic        w_keep [2];
+  logic        w_word_free;
+  logic signed [9:0] w_top;
+  logic [31:0] w_word;
+
+  assign w_top = inverse_top + 10'sd4;
+  assign w_word_free = !panel_req || panel_gnt;
+  assign w_fetch = (inverse_phase == W_DONE) && !failed && !last_tile
+                   && (w_started || diag_w_allowed) && !w_index[5]
+                   && (!w_fetched || w_word_free);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_index <= '0;
+      w_started <= 1'b0;
+      w_fetched <= 1'b0;
+    end else if (state == IDLE) begin
+      w_index <= '0;
+      w_started <= 1'b0;
+      w_fetched <= 1'b0;
+    end else if (w_fetch) begin
+      w_index <= w_index + 6'd1;
+      w_started <= 1'b1;
+      w_fetched <= 1'b1;
+    end else if (w_word_free) begin
+      w_fetched <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (w_fetch) begin
+      w_fetched_index <= w_index[4:0];
+      w_mant[0] <= inverse_mant_x;
+      w_mant[1] <= inverse_mant_y;
+      w_exponent[0] <= inverse_exponent_x;
+      w_exponent[1] <= inverse_exponent_y;
+      w_keep[0] <= {w_index[1:0], 1'b0} >= w_index[4:2];
+      w_keep[1] <= {w_index[1:0], 1'b1} >= w_index[4:2];
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_w_format
-    logic signed [11:0] gap;
-    logic [4:0] shift;
-    logic signed [24:0] guarded;
+    logic signed [10:0] gap;
+    logic [4:0]  shift;
+    logic signed [17:0] window;
     logic signed [17:0] rounded;
 
-    assign gap = top_limit - 12'(fetched_exp[p]);
-    assign shift = (gap > 12'sd25) ? 5'd25 : gap[4:0];
-    assign guarded = fetched_mant[p] >>> (shift - 5'd1);
-    assign rounded = (18'(signed'(guarded[16:0])) + 18'sd1) >>> 1;
-    assign w_word[16*p +: 16] = (fetched_mant[p] == '0) ? 16'h0000 :
-                                (rounded > 18'sd32767) ? 16'h7fff : rounded[15:0];
+    assign gap = 11'(w_top) - 11'(w_exponent[p]);
+    assign shift = (gap > 11'sd20) ? 5'd20 : 5'(gap);
+    assign window = 18'(w_mant[p] >>> (shift - 5'd1));
+    assign rounded = (window + 18'sd1) >>> 1;
+    assign w_word[16*p +: 16] = (!w_keep[p] || w_mant[p] == '0) ? 16'h0000
+                              : (rounded > 18'sd32767) ? 16'h7fff : rounded[15:0];
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_written <= 1'b0;
+    end else if (state == IDLE) begin
+      w_written <= 1'b0;
+    end else if (panel_req && panel_gnt && panel_addr == 8'd255) begin
+      w_written <= 1'b1;
+    end
   end
 
   // Port sequencing
+  logic signed [10:0] w_exp_full;
+  logic l_done_now;
+  logic w_done_now;
+
+  assign l_done_now = l_written || (l_writing && bank_gnt && l_write_column == 3'd7);
+  assign w_done_now = w_written || (panel_req && panel_gnt && panel_addr == 8'd255);
+
+  assign w_exp_full = 11'(w_top) + 11'sd19 - 11'(half_exponent);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
@@ -902,61 +1465,40 @@ module diag_unit #(
       exp_we <= 1'b0;
       diag_done <= 1'b0;
       diag_fail <= 1'b0;
-      write_count <= '0;
-      write_index <= '0;
     end else begin
       exp_we <= 1'b0;
       diag_done <= 1'b0;
       diag_fail <= 1'b0;
       case (state)
         IDLE: begin
-          write_count <= '0;
-          write_index <= '0;
           if (diag_start) begin
-            state <= FACTOR;
+            state <= RUN;
             bank_req <= 1'b1;
             bank_we <= 1'b0;
           end
         end
-        FACTOR: begin
-          if (bank_req && bank_gnt && read_count == 4'd7) begin
+        RUN: begin
+          if (reading && bank_gnt && read_count == 4'd7) begin
             bank_req <= 1'b0;
+          end
+          if (l_request) begin
+            bank_req <= 1'b1;
+            bank_we <= 1'b1;
+          end else if (l_writing && bank_gnt) begin
+            bank_req <= 1'b0;
+            bank_we <= 1'b0;
+          end
+          if (l_writing && bank_gnt && l_write_column == 3'd7) begin
+            exp_we <= 1'b1;
+          end
+          if (w_word_free) begin
+            panel_req <= w_fetched;
           end
           if (failed && loaded) begin
             state <= FAIL;
             diag_fail <= 1'b1;
-          end else if (columns_done == 4'd8) begin
-            state <= WRITE_L;
-            bank_req <= 1'b1;
-            bank_we <= 1'b1;
-            write_count <= 4'd1;
-          end
-        end
-        WRITE_L: begin
-          if (bank_gnt) begin
-            if (write_count == 4'd8) begin
-              bank_req <= 1'b0;
-              bank_we <= 1'b0;
-              exp_we <= 1'b1;
-              diag_done <= last_tile;
-              if (last_tile) begin
-                state <= DONE;
-              end else begin
-                state <= WRITE_W;
-              end
-            end else begin
-              write_count <= write_count + 4'd1;
-            end
-          end
-        end
-        WRITE_W: begin
-          if (panel_req && panel_gnt) begin
-            write_index <= write_index + 6'd1;
-          end
-          if (word_free) begin
-            panel_req <= fetched;
-          end
-          if (panel_req && panel_gnt && write_index == 6'd31) begin
+            bank_req <= 1'b0;
+          end else if (l_done_now && (last_tile || w_done_now)) begin
             state <= DONE;
             diag_done <= 1'b1;
           end
@@ -981,38 +1523,34 @@ module diag_unit #(
       if (state == IDLE && diag_start) begin
         bank_addr <= base_of(diag_step);
         panel_buffer <= diag_step[0];
-      end else if (state == FACTOR && bank_req && bank_gnt) begin
+      end else if (reading && bank_gnt) begin
         bank_addr <= bank_addr + 9'd1;
-      end else if (l_load) begin
-        bank_addr <= base + 9'(write_count);
+      end else if (l_request) begin
+        bank_addr <= base + 9'(l_column);
       end
 
-      if (state == WRITE_W && word_free && fetched) begin
-        panel_addr <= 8'd224 + 8'(fetched_index);
+      if (w_word_free && w_fetched) begin
+        panel_addr <= 8'd224 + 8'(w_fetched_index);
       end
 
-      if (state == WRITE_L && bank_gnt && write_count == 4'd8) begin
-        exp_wdata <= l_exp[7:0];
+      if (l_writing && bank_gnt && l_write_column == 3'd7) begin
+        exp_wdata <= (l_exponent > 9'sd127) ? 8'sd127
+                   : (l_exponent < -9'sd127) ? -8'sd127 : l_exponent[7:0];
       end
 
-      if (state == WRITE_W && panel_req && panel_gnt && write_index == 6'd31) begin
-        diag_w_exp <= (w_exp_full > 11'sd127) ? 8'sd127 :
-                      (w_exp_full < -11'sd127) ? -8'sd127 : w_exp_full[7:0];
+      if (panel_req && panel_gnt && panel_addr == 8'd255) begin
+        diag_w_exp <= (w_exp_full > 11'sd127) ? 8'sd127
+                    : (w_exp_full < -11'sd127) ? -8'sd127 : w_exp_full[7:0];
       end
 
-      if (failed && loaded && state == FACTOR) begin
-        diag_fail_column <= root_fail_column;
+      if (failed && loaded && state == RUN) begin
+        diag_fail_column <= fail_column;
       end
     end
   end
 
-  // Port data
   always_ff @(posedge core_clk) begin
-    if (l_load) begin
-      bank_wdata <= l_word;
-    end
-
-    if (state == WRITE_W && word_free && fetched) begin
+    if (w_word_free && w_fetched) begin
       panel_wdata <= w_word;
     end
   end

@@ -22,11 +22,19 @@ def test_cases_are_current(tmp_path):
 
 
 def test_schedule_model_meets_the_limit():
-    # MAC_COLS is 1, and the diagonal unit takes 184 cycles from start to done with W; taking all
+    # MAC_COLS is 1, and the diagonal unit takes 206 cycles from start to done with W; taking all
     # of it as compute time, on top of the port traffic that the model adds, overstates it
     result = subprocess.run([sys.executable, str(ROOT / "model" / "cycle_model.py"), "--rules", "proposed", "--mac-cols", "1",
-                             "--latency", "184", "--no-table"], capture_output=True, text=True, check=True)
+                             "--latency", "206", "--no-table"], capture_output=True, text=True, check=True)
     line = next(l for l in result.stdout.splitlines() if l.startswith("factor_cycles"))
     cycles = int(line.split()[1])
     assert cycles <= 5000
     assert "update issue interval 32 minimum" in result.stdout
+
+
+def test_seed_table_is_current(tmp_path):
+    import runpy
+
+    committed = (ROOT / "rtl" / "diag_seed.sv").read_text()
+    runpy.run_path(str(ROOT / "model" / "gen_seed.py"))
+    assert (ROOT / "rtl" / "diag_seed.sv").read_text() == committed

@@ -132,10 +132,10 @@ def test_failed_pivot_leaves_earlier_steps():
             assert left[(i, j)] == out[(i, j)]
 
 
-def test_reciprocal_root_is_floor():
-    for d in (1, 2, 3, 1 << 46, (1 << 48) - 1, 123456789, 987654321987):
-        g, z = cm.reciprocal_root(d)
-        dn = d << z
-        assert (1 << 46) <= dn < (1 << 48) and z % 2 == 0
-        assert g * g * dn <= 1 << 92 < (g + 1) * (g + 1) * dn
-        assert g * 2.0 ** (z / 2 - 46) == pytest.approx(1 / math.sqrt(d), rel=1e-6)
+def test_reciprocal_root_within_one_lsb():
+    rng = np.random.default_rng(5)
+    samples = [1 << 26, (1 << 28) - 1, (1 << 27), 3 << 25] + [int(v) for v in rng.integers(1 << 26, 1 << 28, 20000)]
+    for mant in samples:
+        root = cm.reciprocal_root(mant)
+        exact = 2.0 ** 41 / math.sqrt(mant)
+        assert abs(root - min(exact, cm.ROOT_MAX)) <= 1.0

@@ -5,8 +5,10 @@
 # core that needs 1.51 mm2 beside the partitions (4 x 0.467 mm2) and SRAMs (1.52 mm2), so the
 # corridors beside the partitions are 115.92 um wide. Across: 10.12 margin, corridor, partition,
 # 40.48 channel, partition, corridor, margin, 2553.92 um in all. Up: 2042.72 um (751 rows) for
-# 1.25:1, with 80 um north and south channels and 201 um in the middle. Partition corners lie on the
-# 0.92 um and 2.72 um grid, so the mirrored copies keep pins and rows on tracks.
+# 1.25:1, with a 201 um middle channel. At MAC_COLS = 1 the partitions are 337.28 um high and sit
+# against the north and south core edges, which leaves 156 um channels beside the SRAM band.
+# Partition corners lie on the 0.92 um and 2.72 um grid, so the mirrored copies keep pins and rows
+# on tracks.
 set die_area {0 0 2553.92 2042.72}
 set core_area {10.12 10.88 2543.8 2031.84}
 set utilization_range {40 65}
@@ -16,8 +18,8 @@ set halo 5
 set bank_2k sky130_sram_2kbyte_1rw1r_32x512_8
 set panel_1k sky130_sram_1kbyte_1rw1r_32x256_8
 set macros [list \
-  mac_quad u_quad_nw R0 126.04 1618.4 \
-  mac_quad u_quad_ne MY 1297.2 1618.4 \
+  mac_quad u_quad_nw R0 126.04 1694.56 \
+  mac_quad u_quad_ne MY 1297.2 1694.56 \
   mac_quad u_quad_sw MX 126.04 10.88 \
   mac_quad u_quad_se R180 1297.2 10.88 \
   $bank_2k *u_bank0* R0 577.82 1121.86 \

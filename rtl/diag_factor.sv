@@ -1,0 +1,260 @@
+// Factor multiplier: column sums, column scaling and the root residual
+//
+// An operation enters from the issue register, or from the root as a residual product that
+// takes the stage ahead of it. The product stage reduces a * b + addend to a carry-save pair and,
+// for a sum term, compresses it into the carry-save accumulator. The add stage resolves either the
+// finished sum or a single product, and the last stage rounds a scaled entry to a 28-bit factor
+// entry or truncates a sum to a 29-bit mantissa and its exponent.
+module diag_factor (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        clear,
+
+  // issue register
+  input  logic        issue_valid,
+  input  logic        issue_term,
+  input  logic signed [28:0] issue_a,
+  input  logic signed [28:0] issue_b,
+  input  logic        issue_negate,
+  input  logic [59:0] issue_addend,
+  input  logic        issue_first,
+  input  logic        issue_last,
+  input  logic [1:0]  issue_dest,
+  input  logic [2:0]  issue_row,
+  input  logic [2:0]  issue_column,
+  input  logic [4:0]  issue_shift,
+  input  logic        issue_saturate,
+  input  logic        issue_zero,
+
+  // residual product from the root, ahead of the issue register
+  input  logic        residual_start,
+  input  logic [27:0] residual_mant,
+  input  logic [23:0] residual_square,
+
+  // scaled entry
+  output logic        lambda_valid,
+  output logic [2:0]  lambda_row,
+  output logic [2:0]  lambda_column,
+  output logic [27:0] lambda_value,
+
+  // finished sum
+  output logic        sum_valid,
+  output logic [1:0]  sum_dest,
+  output logic [2:0]  sum_row,
+  output logic [2:0]  sum_column,
+  output logic        sum_positive,
+  output logic [28:0] sum_mant,
+  output logic signed [6:0] sum_exponent,
+  output logic [27:0] pivot_mant,
+  output logic signed [5:0] pivot_half,
+
+  output logic        residual_valid,
+  output logic [59:0] residual,
+
+  output logic        busy
+);
+
+  localparam logic [1:0] DEST_PIVOT = 2'd0;
+
+  // Product stage
+  logic signed [28:0] operand_a;
+  logic signed [28:0] operand_b;
+  logic        operand_negate;
+  logic [59:0] operand_addend;
+  logic [59:0] product_sum;
+  logic [59:0] product_carry;
+
+  always_comb begin
+    if (residual_start) begin
+      operand_a = {1'b0, residual_mant};
+      operand_b = {5'b0, residual_square};
+      operand_negate = 1'b1;
+      operand_addend = 60'd1 << 50;
+    end else begin
+      operand_a = issue_a;
+      operand_b = issue_b;
+      operand_negate = issue_negate;
+      operand_addend = issue_addend;
+    end
+  end
+
+  diag_booth #(
+    .A_WIDTH (29),
+    .B_WIDTH (29),
+    .P_WIDTH (60)
+  ) u_booth (
+    .a      (operand_a),
+    .b      (operand_b),
+    .negate (operand_negate),
+    .addend (operand_addend),
+    .sum    (product_sum),
+    .carry  (product_carry)
+  );
+
+  // Accumulate, 4:2 into the carry-save pair
+  logic [59:0] accumulator_sum;
+  logic [59:0] accumulator_carry;
+  logic [59:0] level_sum;
+  logic [59:0] level_carry;
+  logic [59:0] next_sum;
+  logic [59:0] next_carry;
+  logic        take_term;
+
+  assign take_term = issue_valid && issue_term && !residual_start;
+  assign level_sum = accumulator_sum ^ accumulator_carry ^ product_sum;
+  assign level_carry = ((accumulator_sum & accumulator_carry) | (accumulator_sum & product_sum)
+                      | (accumulator_carry & product_sum)) << 1;
+  assign next_sum = issue_first ? product_sum : level_sum ^ level_carry ^ product_carry;
+  assign next_carry = issue_first ? product_carry
+                    : ((level_sum & level_carry) | (level_sum & product_carry)
+                       | (level_carry & product_carry)) << 1;
+
+  always_ff @(posedge core_clk) begin
+    if (take_term) begin
+      accumulator_sum <= next_sum;
+      accumulator_carry <= next_carry;
+    end
+  end
+
+  // Add stage input
+  logic        add_valid;
+  logic        add_term;
+  logic        add_residual;
+  logic [59:0] add_sum;
+  logic [59:0] add_carry;
+  logic [1:0]  add_dest;
+  logic [2:0]  add_row;
+  logic [2:0]  add_column;
+  logic [4:0]  add_shift;
+  logic        add_saturate;
+  logic        add_zero;
+  logic        add_negative;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= !clear && (residual_start || (issue_valid && (!issue_term || issue_last)));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    add_residual <= residual_start;
+    add_term <= issue_term && !residual_start;
+    add_sum <= (issue_term && !residual_start) ? next_sum : product_sum;
+    add_carry <= (issue_term && !residual_start) ? next_carry : product_carry;
+    add_dest <= issue_dest;
+    add_row <= issue_row;
+    add_column <= issue_column;
+    add_shift <= issue_shift;
+    add_saturate <= issue_saturate;
+    add_zero <= issue_zero;
+    add_negative <= issue_a[28];
+  end
+
+  // Add stage
+  logic [59:0] total_next;
+  logic [59:0] total;
+  logic        last_valid;
+  logic        last_term;
+  logic        last_residual;
+  logic [1:0]  last_dest;
+  logic [2:0]  last_row;
+  logic [2:0]  last_column;
+  logic [4:0]  last_shift;
+  logic        last_saturate;
+  logic        last_zero;
+  logic        last_negative;
+
+  diag_prefix_add #(.WIDTH(60)) u_total_add (
+    .a   (add_sum),
+    .b   (add_carry),
+    .sum (total_next)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= add_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    total <= total_next;
+    last_term <= add_term;
+    last_residual <= add_residual;
+    last_dest <= add_dest;
+    last_row <= add_row;
+    last_column <= add_column;
+    last_shift <= add_shift;
+    last_saturate <= add_saturate;
+    last_zero <= add_zero;
+    last_negative <= add_negative;
+  end
+
+  // Scaled entry: the rounding half went in as the addend, so only the shift and saturation remain
+  logic signed [32:0] scaled;
+  logic [27:0] scaled_entry;
+
+  assign scaled = 33'(signed'(total) >>> 27) >>> last_shift;
+
+  always_comb begin
+    if (last_saturate) begin
+      scaled_entry = last_negative ? 28'h8000000 : 28'h7ffffff;
+    end else if (last_zero) begin
+      scaled_entry = '0;
+    end else if (scaled > 33'sh7ffffff) begin
+      scaled_entry = 28'h7ffffff;
+    end else if (scaled < -33'sh8000000) begin
+      scaled_entry = 28'h8000000;
+    end else begin
+      scaled_entry = scaled[27:0];
+    end
+  end
+
+  assign lambda_valid = last_valid && !last_term && !last_residual;
+  assign lambda_row = last_row;
+  assign lambda_column = last_column;
+  assign lambda_value = scaled_entry;
+
+  // Finished sum: significant bits, then a 29-bit window at the top
+  logic [5:0]  top_bit;
+  logic        has_bits;
+  logic [5:0]  window_shift;
+  logic [87:0] extended;
+  logic [87:0] window;
+
+  diag_leading #(.WIDTH(59)) u_leading (
+    .value    (total[58:0] ^ {59{total[59]}}),
+    .found    (has_bits),
+    .position (top_bit)
+  );
+
+  // A pivot takes an even exponent, so its shift rounds up to even
+  always_comb begin
+    window_shift = has_bits ? top_bit + 6'd1 : 6'd0;
+    if (last_dest == DEST_PIVOT && window_shift[0]) begin
+      window_shift = window_shift + 6'd1;
+    end
+  end
+
+  assign extended = {total, 28'b0};
+  assign window = 88'(signed'(extended) >>> window_shift);
+
+  assign sum_valid = last_valid && last_term;
+  assign sum_dest = last_dest;
+  assign sum_row = last_row;
+  assign sum_column = last_column;
+  assign sum_positive = !total[59] && has_bits;
+  assign sum_mant = window[28:0];
+  assign sum_exponent = 7'(window_shift) - 7'sd28;
+  assign pivot_mant = window[27:0];
+  assign pivot_half = 6'(sum_exponent >>> 1);
+
+  assign residual_valid = last_valid && last_residual;
+  assign residual = total;
+
+  assign busy = issue_valid || add_valid || last_valid;
+
+endmodule
