@@ -13,6 +13,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 2   chol         b87065b    placed        -8.970    --         --     --       --    4.38 mm2 / 122,097     002
 3   chol         b87065b    placed        -1.820    -810.4     --     --       --    4.38 mm2 / 122,097     002
 4   chol, model  6833f8d    schedule      --        --         --     --       --    --                     003
+5   mac_quad     b982fc5    placed        +0.093    0          --     --       --    203,536 um2 / 26,696   004
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
