@@ -90,5 +90,34 @@ ci-flow:
 test:
 	python3 -m pytest -q tests
 
+.PHONY: xcheck test-xcheck scan-sim test-scan-sim
+
+# Four-state simulation of the RTL from an all-X start
+xcheck:
+	tests/xcheck/run.sh
+
+# An RTL copy whose matrix state has lost its reset must fail the four-state check, on load_tready
+test-xcheck:
+	tests/xcheck/lose_reset.sh build/checks/xcheck_lost_reset/rtl
+	tests/xcheck/run.sh build/checks/xcheck_lost_reset/rtl build/checks/xcheck_lost_reset \
+	  > build/checks/xcheck_lost_reset.log 2>&1; \
+	  status=$$?; cat build/checks/xcheck_lost_reset.log; \
+	  test $$status -ne 0 && grep -q "^MISS .*load_tready is x" build/checks/xcheck_lost_reset.log
+
+# Scan shift through every chain of a stitched level; chol takes its partitions from mac_quad
+SCAN_STAGE ?= placed
+scan-sim: place
+	PARTITION_DB=build/mac_quad/$(SCAN_STAGE).odb tests/scan/run.sh $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).odb
+
+# mac_quad with the heads of its two chains swapped must fail the scan shift simulation, on both chains
+test-scan-sim:
+	$(MAKE) place LEVEL=mac_quad BUILD_DIR=build/mac_quad
+	@mkdir -p build/checks
+	SWAP="0 1" BUILD_DIR=build/mac_quad tests/scan/run.sh mac_quad build/mac_quad/placed.odb \
+	  tests/scan/swap_chains.tcl > build/checks/scan_swapped.log 2>&1; \
+	  status=$$?; cat build/checks/scan_swapped.log; \
+	  test $$status -ne 0 && grep -q "chain 0 returns the pattern of chain 1 after" build/checks/scan_swapped.log \
+	    && grep -q "chain 1 returns the pattern of chain 0 after" build/checks/scan_swapped.log
+
 clean-level:
 	rm -rf $(BUILD_DIR)

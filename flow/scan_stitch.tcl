@@ -32,11 +32,29 @@ proc drive_port {name net} {
   set bterm [$::block findBTerm $name]
   set old [$bterm getNet]
   $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} return
-  set driver [[lindex [$old getITerms] 0] getInst]
-  if {[string match *conb* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
+
+  # The RTL ties scan outputs low, and synthesis may have buffered the tie. Remove the whole chain
+  # back to the tie cell, or the netlist writer leaves the port with two drivers.
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set output [lindex [$old getITerms] 0]
+    set driver [$output getInst]
+    if {![string match *conb* [[$driver getMaster] getName]] && ![is_buffer $driver]} break
+    set next NULL
+    set shared 0
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set next $other
+      } elseif {$iterm ne $output && $other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+        set shared 1
+      }
+    }
+    # A tie cell whose other output still drives something stays; only its low net goes
+    $output disconnect
     odb::dbNet_destroy $old
+    if {$shared} break
+    odb::dbInst_destroy $driver
+    set old $next
   }
 }
 
@@ -209,7 +227,7 @@ while {[llength $loads] > $tree_fanout} {
     set group [lrange $loads $first [expr {$first + $tree_fanout - 1}]]
     set name scan_en_tree_${level}_[expr {$first / $tree_fanout}]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach load $group {
       $load connect $net
