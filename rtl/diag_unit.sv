@@ -1198,7 +1198,11 @@ module diag_unit (
           if (inverse_issue_now) begin
             if (inverse_term == inverse_step - 3'd1) begin
               inverse_term <= inverse_step;
-              inverse_phase <= (inverse_step == 3'd7) ? W_DRAIN : W_UPDATE;
+              if (inverse_step == 3'd7) begin
+                inverse_phase <= W_DRAIN;
+              end else begin
+                inverse_phase <= W_UPDATE;
+              end
             end else begin
               inverse_term <= inverse_term + 3'd1;
             end
@@ -1315,6 +1319,7 @@ module diag_unit (
   logic l_request;
   logic [2:0] l_write_column;
   logic [2:0] l_fetched_column;
+  logic [15:0] l_rounded [2];
 
   assign l_fetch = l_active && !l_pair[2] && !l_assembled && (!l_writing || bank_gnt);
   assign l_request = l_pair[2] && l_fetched && !l_assembled;
@@ -1365,13 +1370,22 @@ module diag_unit (
       l_fetched_pair <= l_pair[1:0];
       l_fetched_column <= l_column;
     end
+
+    // Constant selects per pair, because Yosys writes a variable select into this register out
+    // as a narrow select at a negative offset, which Verilator reads as zero
     if (l_fetched) begin
-      bank_wdata[32*l_fetched_pair +: 16] <=
-          round_entry(l_entry[0], l_shift, {l_fetched_pair, 1'b0} >= l_fetched_column);
-      bank_wdata[32*l_fetched_pair+16 +: 16] <=
-          round_entry(l_entry[1], l_shift, {l_fetched_pair, 1'b1} >= l_fetched_column);
+      for (int p = 0; p < 4; p++) begin
+        if (l_fetched_pair == 2'(p)) begin
+          bank_wdata[32*p +: 32] <= {l_rounded[1], l_rounded[0]};
+        end
+      end
     end
   end
+
+  assign l_rounded[0] = round_entry(l_entry[0], l_shift,
+                                      {l_fetched_pair, 1'b0} >= l_fetched_column);
+  assign l_rounded[1] = round_entry(l_entry[1], l_shift,
+                                      {l_fetched_pair, 1'b1} >= l_fetched_column);
 
   // W write: one word ahead of the port register
   logic        w_started;
