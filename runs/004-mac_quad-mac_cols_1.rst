@@ -29,3 +29,7 @@ accumulator is the fix to make before the clock tree takes the margin.
 
 The floorplan and scan check passes: utilization 55.7%, 187 pins on the south edge, two chains of
 1,342 flops.
+
+Run 6 repeated the placement after the scan stitching fix (commit c40220d), which removes the
+buffered tie-low that drove each scan output a second time. The worst slack moved to +0.131 ns, and
+the scan shift simulation passes both chains of 1,342 flops.

@@ -14,6 +14,8 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 3   chol         b87065b    placed        -1.820    -810.4     --     --       --    4.38 mm2 / 122,097     002
 4   chol, model  6833f8d    schedule      --        --         --     --       --    --                     003
 5   mac_quad     b982fc5    placed        +0.093    0          --     --       --    203,536 um2 / 26,696   004
+6   mac_quad     c40220d    placed        +0.131    0          --     --       --    203,536 um2 / 26,696   004
+7   chol         726eba4    placed        -7.328    -13,472    --     --       --    3.86 mm2 / 85,615      005
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
