@@ -50,6 +50,8 @@ the flops.
 Hand-off views
 --------------
 
-``make views`` writes the LEF, the Liberty timing model for each corner, the netlist, the SPEF
-and the SDC of each level, and the GDS of the assembled block. The SRAMs have only a typical timing
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level) come
+from the routed databases, which do not exist yet. Today ``make views LEVEL=mac_quad`` writes the
+partition's LEF and a Liberty model for each corner from its placed database, with ideal clocks,
+so that the top can be placed and its constraints checked. The SRAMs have only a typical timing
 view, so their paths carry a 10% derate and every figure that rests on them is an estimate.

@@ -22,16 +22,22 @@ on the SRAMs rest on their typical-only model and are estimates.
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.484 ns at placement | b87065b, run 1 | met at placement |
-| core clock, chol | 12.0 ns at ss with OCV | WNS -1.820 ns at placement, all in the diagonal unit | b87065b, run 3 | open |
-| factor cycles, 64 states | at most 3,000 after the last load beat | 2,446 (`FIGURE factor_cycles`) | 86e18dc, bench workload | met |
-| trailing update interval | 16 cycles | 16 (`FIGURE update_cycles`) | 86e18dc, bench workload | met |
-| cells, 4 x partition + top | about 87,000 placed | 259,741 placed (34,411 per partition) | b87065b, runs 1 and 3 | open: diagonal unit and MAC_COLS |
-| bench on RTL | every run passes | 11 of 11 runs | 86e18dc | met |
-| mutants | 26 of 30 and 14 of 20 | mac_quad passes; chol 25 of 30 and 19 of 20 | 86e18dc | open, listed |
+| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.131 ns at placement | c40220d, run 6 | met at placement |
+| core clock, chol | 12.0 ns at ss with OCV | WNS -7.328 ns at placement, all in the diagonal unit | 726eba4, run 7 | open |
+| MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
+| factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,526 (`FIGURE factor_cycles`) | 16cf176, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
+| trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | 16cf176, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
+| cells, 4 x partition + top | about 87,000 placed | 192,399 placed (26,696 per partition, 85,615 top) | runs 6 and 7 | open: the diagonal unit |
+| bench on RTL | every run passes | 11 of 11 runs | 16cf176 | met |
+| mutants | 26 of 30 and 14 of 20 | mac_quad passes; chol in `signoff/pending` | 16cf176 | see pending |
+| scan chains | shift through every chain | mac_quad 2 of 2 pass (own script) | c40220d | met for mac_quad |
+| control outputs after reset | no unknown | pass (own four-state script) | 16cf176 | met |
 | hold at ff, clock insertion 6.0 ns, skew 0.7 ns | | not run: no clock tree yet | | open |
 | static IR drop | 3% per rail, 1.5% per level | not run | | open |
 | DRC, LVS, antennas | clean | not run: not routed | | open |
+
+Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
+requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
 
 ## Layout of the repository
 
@@ -56,9 +62,11 @@ off.
 
 ## Use
 
-    make test                      # model tests and checks of the project's own scripts
+    make test                      # model tests and checks of generated files
     make place LEVEL=mac_quad      # synthesis to placement of the partition
     make place LEVEL=chol          # and of the top
+    make xcheck                    # four-state simulation of the RTL after reset
+    make scan-sim LEVEL=mac_quad   # scan shift through every chain of the placed partition
     signoff run signoff/chol.toml --only lock,design,bench
 
 `build/` holds every generated file and is not committed.
