@@ -446,6 +446,14 @@ def numerics_cases(rng):
              (1, 0): extreme_tile(rng, 100),
              (1, 1): diagonal_tile([16384] * 8, 120)}
     cases.append(Case('panel exponent clamps at 127', 2, tiles))
+
+    # ill-conditioned diagonal tiles, which reach the wide alignments of the inverse
+    graded = np.random.default_rng(77)
+    for octaves in (4, 8, 11, 13, 15, 17):
+        basis, _ = np.linalg.qr(graded.standard_normal((8, 8)))
+        values = 2.0 ** -np.linspace(0, octaves, 8)
+        m = basis @ np.diag(values) @ basis.T * 2.0 ** graded.integers(-20, 20)
+        cases.append(Case(f'diagonal tile graded over {octaves} octaves', 1, tiles_of(m, 1)))
     return cases
 
 
