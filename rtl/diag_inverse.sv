@@ -119,7 +119,7 @@ module diag_inverse (
     product_partial_exponent <= issue_partial_exponent;
   end
 
-  // Add stage: resolve the product, and the root leaves here
+  // Add stage: resolve the product
   logic [49:0] product;
 
   diag_prefix_add #(.WIDTH(50)) u_product_add (
@@ -128,8 +128,6 @@ module diag_inverse (
     .sum (product)
   );
 
-  assign root_valid = stage_valid[0] && product_root;
-  assign root = (product[49:48] != 2'b00) ? 28'hfffffff : product[47:20];
 
   logic        align_root;
   logic signed [49:0] align_product;
@@ -138,6 +136,20 @@ module diag_inverse (
   logic signed [19:0] align_partial_mant;
   logic signed [9:0]  align_partial_exponent;
 
+  // Exponent compare, beside the product add
+  logic signed [9:0]  partial_exponent;
+  logic        partial_larger;
+  logic signed [10:0] distance;
+
+  assign partial_exponent = product_partial_exponent - 10'sd28;
+  assign partial_larger = !product_partial_zero && (partial_exponent >= product_exponent);
+  assign distance = partial_larger ? 11'(partial_exponent) - 11'(product_exponent)
+                                   : 11'(product_exponent) - 11'(partial_exponent);
+
+  logic        align_larger;
+  logic [5:0]  align_shift;
+  logic signed [9:0]  align_partial_top;
+
   always_ff @(posedge core_clk) begin
     align_root <= product_root;
     align_product <= product;
@@ -145,27 +157,25 @@ module diag_inverse (
     align_partial_zero <= product_partial_zero;
     align_partial_mant <= product_partial_mant;
     align_partial_exponent <= product_partial_exponent;
+    align_larger <= partial_larger;
+    align_shift <= (distance > 11'sd50) ? 6'd50 : 6'(distance);
+    align_partial_top <= partial_exponent;
   end
+
+  // The root leaves after the add stage
+  assign root_valid = stage_valid[1] && align_root;
+  assign root = (align_product[49:48] != 2'b00) ? 28'hfffffff : align_product[47:20];
 
   // Align stage: the operand with the smaller exponent moves down
   logic signed [49:0] partial_value;
-  logic signed [9:0]  partial_exponent;
   logic        product_zero;
-  logic        partial_larger;
-  logic signed [10:0] distance;
-  logic [5:0]  shift;
   logic signed [49:0] smaller;
   logic signed [49:0] shifted;
 
   assign partial_value = {{2{align_partial_mant[19]}}, align_partial_mant, 28'b0};
-  assign partial_exponent = align_partial_exponent - 10'sd28;
   assign product_zero = (align_product == '0);
-  assign partial_larger = !align_partial_zero && (partial_exponent >= align_exponent);
-  assign distance = partial_larger ? 11'(partial_exponent) - 11'(align_exponent)
-                                   : 11'(align_exponent) - 11'(partial_exponent);
-  assign shift = (distance > 11'sd50) ? 6'd50 : 6'(distance);
-  assign smaller = partial_larger ? align_product : partial_value;
-  assign shifted = smaller >>> shift;
+  assign smaller = align_larger ? align_product : partial_value;
+  assign shifted = smaller >>> align_shift;
 
   logic        sum_root;
   logic signed [49:0] sum_first;
@@ -184,10 +194,10 @@ module diag_inverse (
       sum_first <= '0;
       sum_second <= align_product;
       sum_top <= align_exponent;
-    end else if (partial_larger) begin
+    end else if (align_larger) begin
       sum_first <= partial_value;
       sum_second <= shifted;
-      sum_top <= partial_exponent;
+      sum_top <= align_partial_top;
     end else begin
       sum_first <= shifted;
       sum_second <= align_product;

@@ -24,6 +24,24 @@ module diag_root (
   output logic signed [28:0] correction
 );
 
+  // Pivot register, to keep the pivot window apart from the seed
+  logic        pivot_valid;
+  logic [27:0] pivot;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pivot_valid <= 1'b0;
+    end else begin
+      pivot_valid <= start && !clear;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      pivot <= mant;
+    end
+  end
+
   // Seed: base * 2^8 - slope * fraction, rounded to 2^-11
   logic [22:0] base;
   logic [9:0]  slope;
@@ -32,7 +50,7 @@ module diag_root (
   logic [24:0] interpolation;
 
   diag_seed u_seed (
-    .index (mant[27:22]),
+    .index (pivot[27:22]),
     .base  (base),
     .slope (slope)
   );
@@ -43,7 +61,7 @@ module diag_root (
     .P_WIDTH (25)
   ) u_interpolation (
     .a      ({1'b0, slope}),
-    .b      ({1'b0, mant[21:14]}),
+    .b      ({1'b0, pivot[21:14]}),
     .negate (1'b1),
     .addend ({2'b0, base}),
     .sum    (interpolation_sum),
@@ -62,14 +80,14 @@ module diag_root (
     if (!core_rst_n) begin
       seed_valid <= 1'b0;
     end else begin
-      seed_valid <= start && !clear;
+      seed_valid <= pivot_valid && !clear;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (start) begin
+    if (pivot_valid) begin
       seed <= interpolation[22:11];
-      square_mant <= mant;
+      square_mant <= pivot;
     end
   end
 

@@ -123,7 +123,9 @@ module diag_unit (
   logic [14:0] magnitudes;
   logic [14:0] column_magnitudes;
   logic [4:0] widest_input;
+  logic [4:0] spread_next;
   logic [4:0] spread;
+  logic       shift_ready;
   logic [5:0] input_shift;
 
   assign loaded = capture_count[3];
@@ -172,8 +174,22 @@ module diag_unit (
 
   assign widest_input = input_found ? 5'(input_top) + 5'd2 : 5'd1;
 
-  assign spread = {4'((6'd17 - 6'(widest_input) - 6'(odd)) >> 1), 1'b0};
-  assign input_shift = 6'(odd) + 6'(spread);
+  assign spread_next = {4'((6'd17 - 6'(widest_input) - 6'(odd)) >> 1), 1'b0};
+
+  // The input shift is registered and so settles one cycle after the last column is in. Work
+  // that uses it waits for shift_ready.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shift_ready <= 1'b0;
+    end else begin
+      shift_ready <= (state != IDLE) && loaded;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    spread <= spread_next;
+    input_shift <= 6'(odd) + 6'(spread_next);
+  end
 
   // Exponent of the working tile, a2 = a << input_shift at 2^e2
   logic signed [8:0] working_exponent;
@@ -655,7 +671,7 @@ module diag_unit (
       init_index = 3'd0;
       init_row = 3'd0;
     end else if (factor_phase == C_PRE_HOLD) begin
-      step_op = loaded;
+      step_op = shift_ready;
       step_term = 1'b1;
       step_last = 1'b1;
       step_dest = DEST_HOLD;
@@ -1240,7 +1256,7 @@ module diag_unit (
   // The first root is formed before the input shift is known, which its step takes from the
   // whole loaded tile
   assign diagonal_write = (inverse_phase == W_START) && root_count > 4'(inverse_step) && !failed
-                          && !clear && loaded;
+                          && !clear && shift_ready;
   assign diagonal_index = inverse_step;
   assign diagonal_root = root_slot[inverse_step[0]];
   assign diagonal_half = pivot_slot_half[inverse_step[0]]
@@ -1295,7 +1311,12 @@ module diag_unit (
 
   assign l_widest = l_found ? l_top + 5'd2 : 5'd1;
 
-  assign l_shift = 4'(l_widest - 5'd16);
+  // Every entry is in once the factor side reaches C_DONE, a cycle after the last one, so the
+  // L write can use a registered shift
+  always_ff @(posedge core_clk) begin
+    l_shift <= 4'(l_widest - 5'd16);
+  end
+
   assign l_exponent = 9'(half_exponent) - 9'sd19 + 9'(l_shift);
   assign l_active = (factor_phase == C_DONE) && !failed && !l_written;
 
@@ -1400,7 +1421,12 @@ module diag_unit (
   logic signed [9:0] w_top;
   logic [31:0] w_word;
 
-  assign w_top = inverse_top + 10'sd4;
+  // W is fetched from W_DONE on, one cycle after the last result has set inverse_top, so the
+  // word format can use a registered copy
+  always_ff @(posedge core_clk) begin
+    w_top <= inverse_top + 10'sd4;
+  end
+
   assign w_word_free = !panel_req || panel_gnt;
   assign w_fetch = (inverse_phase == W_DONE) && !failed && !last_tile
                    && (w_started || diag_w_allowed) && !w_index[5]
@@ -1468,7 +1494,9 @@ module diag_unit (
   assign l_done_now = l_written || (l_writing && bank_gnt && l_write_column == 3'd7);
   assign w_done_now = w_written || (panel_req && panel_gnt && panel_addr == 8'd255);
 
-  assign w_exp_full = 11'(w_top) + 11'sd19 - 11'(half_exponent);
+  always_ff @(posedge core_clk) begin
+    w_exp_full <= 11'(inverse_top) + 11'sd23 - 11'(half_exponent);
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

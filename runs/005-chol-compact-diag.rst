@@ -26,3 +26,11 @@ about 22,000 buffers. The fix is register stages in those paths; the partitions,
 the rest of the top meet timing.
 
 Not checked: clock tree, routing, hold.
+
+Register stages in the diagonal unit (commit after 47aa5b3) took its worst register-to-register
+arrival in a synthesis of the unit alone, through the flow's recipe at ss, from 11.04 ns to 8.56 ns,
+and the endpoints over 9 ns from 610 to 0. The root now comes from the product register one stage
+later, a pivot register sits in front of the seed table, and the input shift and output exponents
+are registered. The latency grows from 206 to 215 cycles, and the bench's factor_cycles reads 3,521.
+The top has not been placed again with it, so the placed slack above is still that of run 7. The
+remaining deep path is the operand select in front of the factor multiplier's Booth tree.

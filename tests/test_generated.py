@@ -22,10 +22,10 @@ def test_cases_are_current(tmp_path):
 
 
 def test_schedule_model_meets_the_limit():
-    # MAC_COLS is 1, and the diagonal unit takes 206 cycles from start to done with W; taking all
+    # MAC_COLS is 1, and the diagonal unit takes 215 cycles from start to done with W; taking all
     # of it as compute time, on top of the port traffic that the model adds, overstates it
     result = subprocess.run([sys.executable, str(ROOT / "model" / "cycle_model.py"), "--rules", "proposed", "--mac-cols", "1",
-                             "--latency", "206", "--no-table"], capture_output=True, text=True, check=True)
+                             "--latency", "215", "--no-table"], capture_output=True, text=True, check=True)
     line = next(l for l in result.stdout.splitlines() if l.startswith("factor_cycles"))
     cycles = int(line.split()[1])
     assert cycles <= 5000
