@@ -25,8 +25,8 @@ on the SRAMs rest on their typical-only model and are estimates.
 | core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.131 ns at placement | c40220d, run 6 | met at placement |
 | core clock, chol | 12.0 ns at ss with OCV | WNS -7.328 ns at placement, all in the diagonal unit | 726eba4, run 7 | open |
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
-| factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | bench workload at the last commit | met; the locked goal states 3,000 (MAC_COLS = 2) |
-| trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | bench workload at the last commit | met; the locked goal states 16 (MAC_COLS = 2) |
+| factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | 33db6ba, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
+| trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | 33db6ba, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
 | cells, 4 x partition + top | about 87,000 placed | 192,399 placed (26,696 per partition, 85,615 top) | runs 6 and 7 | open: the diagonal unit |
 | bench on RTL | every run passes | 11 of 11 runs | 16cf176 | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad passes; chol in `signoff/pending` | 16cf176 | see pending |
