@@ -59,7 +59,7 @@ scan: pdn
 	  -- $(OPENROAD) flow/scan.tcl
 
 global_place: scan
-	$(STAGE) $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/row_guides.tcl $(COMMON) \
+	$(STAGE) $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/guides.tcl $(COMMON) \
 	  -- $(OPENROAD) flow/global_place.tcl
 
 place: global_place

@@ -33,6 +33,12 @@ foreach module $black_boxes {
   }
 }
 
+# Registers that the RTL copies for each unit stay apart. Yosys would otherwise merge the copies
+# into one flop whose net crosses the whole level.
+foreach pattern $keep_registers {
+  setattr -set keep 1 w:$pattern %ci1:+\[Q\] t:*dff* %i
+}
+
 # Coarse synthesis, flat, with Booth multipliers and no ABC yet
 synth -top $top -flatten -booth -noabc
 yosys rename -wire

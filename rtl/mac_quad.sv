@@ -186,22 +186,32 @@ module mac_quad
     end
   end
 
-  // readout requests
-  logic       magnitude_in;
-  logic       read_in;
-  logic       read_set_in;
-  logic [1:0] read_column_in;
-  logic       lower_in;
-  logic       row_half_in;
-  logic       column_group_in;
+  // Readout requests. The set select reaches every accumulator, so each row takes the requests
+  // from a pin register of its own.
+  logic [ROWS-1:0][RD_CTL_W-1:0] rd_ctl_row;
+
+  always_ff @(posedge core_clk) begin
+    rd_ctl_row <= {ROWS{rd_ctl}};
+  end
+
+  logic                 magnitude_in;
+  logic                 read_in;
+  logic [ROWS-1:0]      read_set_in;
+  logic [ROWS-1:0][1:0] read_column_in;
+  logic [ROWS-1:0]      lower_in;
+  logic [ROWS-1:0]      row_half_in;
+  logic [ROWS-1:0]      column_group_in;
 
   assign magnitude_in = rd_ctl_in[RD_MAG];
   assign read_in = rd_ctl_in[RD_READ];
-  assign read_set_in = rd_ctl_in[RD_SET];
-  assign read_column_in = rd_ctl_in[RD_COL +: 2];
-  assign lower_in = rd_ctl_in[RD_LOWER];
-  assign row_half_in = rd_ctl_in[RD_ROW_HALF];
-  assign column_group_in = rd_ctl_in[RD_COL_GROUP];
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_request
+    assign read_set_in[row] = rd_ctl_row[row][RD_SET];
+    assign read_column_in[row] = rd_ctl_row[row][RD_COL +: 2];
+    assign lower_in[row] = rd_ctl_row[row][RD_LOWER];
+    assign row_half_in[row] = rd_ctl_row[row][RD_ROW_HALF];
+    assign column_group_in[row] = rd_ctl_row[row][RD_COL_GROUP];
+  end
 
   // Requested set. In an update of a diagonal tile the entries above the diagonal count as zero,
   // tile row 4 x row half + q against tile column 2 x MAC_COLS x h + MAC_COLS x column group + j.
@@ -213,9 +223,10 @@ module mac_quad
       for (genvar column = 0; column < MAC_COLS; column++) begin : g_select_column
         localparam int INDEX = LOCAL_COLUMNS*row + MAC_COLS*h + column;
 
-        assign selected[INDEX] = read_set_in ? held[1][INDEX] : held[0][INDEX];
-        assign above[INDEX] = lower_in
-                              && (2*MAC_COLS*h + MAC_COLS*column_group_in + column > 4*row_half_in + row);
+        assign selected[INDEX] = read_set_in[row] ? held[1][INDEX] : held[0][INDEX];
+        assign above[INDEX] = lower_in[row]
+                              && (2*MAC_COLS*h + MAC_COLS*column_group_in[row] + column
+                                  > 4*row_half_in[row] + row);
       end
     end
   end
@@ -248,9 +259,9 @@ module mac_quad
 
     readout_round u_round (
       .clk     (core_clk),
-      .value   (candidate[read_column_in]),
+      .value   (candidate[read_column_in[row]]),
       .shift   (rd_shift_in),
-      .ignore  (candidate_above[read_column_in]),
+      .ignore  (candidate_above[read_column_in[row]]),
       .rounded (rounded[row])
     );
   end

@@ -7,3 +7,5 @@ set dont_use {*probe* *lpflow*}
 
 # Enable flops have a scan twin (sedfxtp) that costs twice the delay of sdfxtp
 set synth_dont_use {*edfxtp* *edfxbp*}
+
+set keep_registers {}

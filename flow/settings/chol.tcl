@@ -72,7 +72,10 @@ set scan_partitions {u_quad_nw {0 1} u_quad_ne {2 3} u_quad_sw {4 5} u_quad_se {
 
 # Placement
 set place_density 0.6
-set row_guides {}
+
+# A placement region at this level stops global placement (GPL-0305): the placer counts about
+# 3.4 mm2 of fixed cells against the region, whose area is 0.44 mm2, and diverges.
+set guides {}
 
 # Routing
 # Capacity kept back per layer at global route. The top needs more of met1 and met2 than a

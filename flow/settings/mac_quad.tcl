@@ -30,11 +30,17 @@ set scan_domains {core_clk {0 1}}
 set scan_partitions {}
 
 # Placement
-# Each MAC row in a strip of its own above a 50 um band along the pins, 10 um apart
-# (flow/row_guides.tcl), so that a row's accumulators, adders and readout stay together instead of
-# spreading across the whole width and crossing every other row's wires
 set place_density 0.6
-set row_guides {4 50 10 {g_row g_round}}
+
+# Each MAC row in a region of its own above a 50 um band along the pins, 10 um apart, so that a
+# row's accumulators, adders and readout stay together instead of spreading across the whole width
+# and crossing every other row's wires
+set guides {
+  row_0 {5.52 55.44 277.93 331.84} {g_row[0]. g_round[0].}
+  row_1 {287.93 55.44 560.34 331.84} {g_row[1]. g_round[1].}
+  row_2 {570.34 55.44 842.75 331.84} {g_row[2]. g_round[2].}
+  row_3 {852.75 55.44 1125.16 331.84} {g_row[3]. g_round[3].}
+}
 
 # Clock tree
 set clock_layers {met3 met4}
