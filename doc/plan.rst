@@ -443,9 +443,12 @@ pitches). Because both sides are whole multiples of these pitches, the MY, MX an
 every pin and row on the top's grid. All signal pins sit on the south edge in R0 on met2 and met3,
 with ``core_clk`` at the middle, and the partition routes on met1 to met4 with its power pins on
 met4 straps. Starting utilization is read when placement starts, after scan replacement, and the
-plan allows 45 to 55%. Inside, each of the four MAC rows is guided into a strip of its own above a
-50 um band along the pins, because the stock placement spread every row across the whole width and
-global route overflowed.
+plan allows 45 to 55%. Inside, each of the four MAC rows is guided into a region of its own above
+a 50 um band along the pins, because the stock placement spread every row across the whole width and
+global route overflowed. At both levels the synthesis buffers are removed before global placement
+and the timing-driven placer keeps none of its repair buffers, so that every buffer is placed with
+its loads. Buffers placed earlier had left half of the partition's wire on nets that crossed the
+rows (run 16).
 
 The top is a 1.25:1 rectangle with the four partitions in the corners, each turned so that its pin
 edge faces the SRAM band in the middle: ``u_quad_nw`` R0, ``u_quad_ne`` MY, ``u_quad_sw`` MX,
