@@ -52,3 +52,29 @@ global-route adjustments on met1 (0.5, 0.4, 0.15, 0.1 and 0.6, 0.45, 0.2, 0.15) 
 The same placement step applies to the top. A placement region for write-back at the top, in the
 way of the row guides, stopped the placer (GPL-0305): it counted 3.36 mm2 of fixed cells against a
 region of 0.44 mm2, with the region type inclusive or exclusive. The top has no guide.
+
+Run 17: routing the partition
+-----------------------------
+
+``make views LEVEL=mac_quad NUM_THREADS=8`` on commit cda0866 continued from the trial's clock tree
+database. Global route converged with no overflow in its first pass. Repair on the global-route
+parasitics then left 31 slew violations, up to 3.72 ns against 1.49 ns, on nets of the magnitude
+reduction that run from one row into the next (a nand4_2 at x = 838 um drives a nor4 at
+x = 553 um), and the worst setup path through them missed by 1.52 ns. The ECO stage, which repairs
+slew and timing on the extracted routed database, is meant to take these.
+
+Detailed routing (64 iterations allowed, 8 threads) brought the violations down steadily, almost
+all of them met1 shorts and spacing:
+
+::
+
+  iteration   0      1      2     3     4     5     6     7     8     9    10   11  ...  32
+  violations  31623  23634  22170 9431  4224  2771  1924  1520  1341  1258 764  594 ...  29
+
+  Viol/Layer        met1   met2
+  Metal Spacing       12      1
+  Short               13      3
+
+It stayed at 29 from iteration 32 on, each iteration taking 3 to 5 minutes, and had not ended when
+this record was written, so the antenna repair, the ECO, the final database, GDS and views, and
+the partition's sign-off were not reached in this run.

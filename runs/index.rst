@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off that decided something. Slack figures are at
-ss_100C_1v60 with 5% derates and 0.36 ns setup uncertainty, before the clock tree (ideal clocks),
-so they are estimates; SRAM paths rest on the typical-only model. Overflow and DRC are empty until a
-level is routed.
+ss_100C_1v60 with 5% derates and 0.36 ns setup uncertainty, taken at the last stage that reported
+timing (ideal clocks at placement, propagated after the clock tree, global-route parasitics for a
+run that reached detail route), so they are estimates; SRAM paths rest on the typical-only model.
+Hold is at ff_n40C_1v95. Overflow is empty until global route and DRC until detail route; DRC is
+the detail router's own count.
 
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow DRC   area / cells            record
@@ -24,6 +26,9 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 13  mac_quad     002eab1    clock tree    +2.111    0          +0.052 --       --    198,000 um2 / --       010
 14  mac_quad     002eab1    global route  +2.111    0          +0.052 4,113    --    198,000 um2 / --       011
 15  mac_quad     901e3f6    global route  +0.922    0          --     18,470   --    198,000 um2 / --       011
+16  mac_quad     cda0866    global route  +1.019    0          +0.092 0        --    206,000 um2 / --       012
+17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        29    208,000 um2 / --       012
+18  chol         cda0866    global route  -0.090    -0.166     +0.050 56,903   --    3.69 mm2 / --          013
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -9,11 +9,13 @@ multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
 ![chol placed](doc/images/chol_placed.png)
 
-**Status: not signed off.** Both levels are placed at full size and meet timing at placement, and
-the top has its clock tree. The flow through routing, GDS, the hand-off views and `make signoff`
-is in place, but global route converges at neither level, so neither has a routed database. One
-`make signoff` from a clean checkout (run 14) reached `signoff run` at both levels, where every check
-that needs a layout failed on the missing files. Every open item is listed in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels are placed at full size, and both have their clock trees.
+The partition's global route converges with no overflow since synthesis buffers are removed before
+placement (run 16), and its detailed route has come down to 29 violations (run 17), but neither
+level has a final routed database yet: the top's global route still does not converge (run 18).
+One `make signoff` from a clean checkout (run 14, before these changes) reached `signoff run` at
+both levels, where every check that needs a layout failed on the missing files. Every open item is
+listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -23,12 +25,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +2.185 ns at placement, +2.111 ns after the clock tree | 002eab1, run 13 | met before routing |
-| core clock, chol | 12.0 ns at ss with OCV | WNS -0.154 ns at placement, -0.182 ns after the clock tree | ef2c1be, run 12 | open: 0.18 ns |
-| hold | met at ff | +0.050 ns (chol) and +0.052 ns (mac_quad) at ff after the clock tree | runs 12 and 13 | met before routing |
-| insertion delay | at most 6.0 ns from the corner pin | top's registers 3.9 to 5.95 ns at ss, partition registers about 5.2 ns | ef2c1be, run 11 | met before routing, estimate |
-| clock skew | within 0.7 ns across the core domain | 2.0 ns across the top's registers | ef2c1be, run 11 | open |
-| global route | no overflow | chol: 287,463 on the first floorplan, 89,404 after one pass on the new one, not converged after 40 iterations; mac_quad: 4,113 after 253 iterations with row guides, 18,470 with cell padding as well | runs 10 to 15 | open |
+| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +1.149 ns at placement, +1.019 ns after the clock tree; -1.521 ns on global-route parasitics, on slew misses that the ECO stage repairs | cda0866, runs 16 and 17 | open until routed |
+| core clock, chol | 12.0 ns at ss with OCV | WNS -0.310 ns at placement, -0.090 ns after the clock tree (on earlier partition views) | cda0866, run 18 | open: 0.09 ns |
+| hold | met at ff | +0.092 ns (mac_quad) and +0.050 ns (chol) at ff after the clock tree | runs 16 and 18 | met before routing |
+| insertion delay | at most 6.0 ns from the corner pin | top's registers 4.19 to 5.64 ns at ss, partition registers about 5.1 ns | cda0866, run 18 | met before routing, estimate |
+| clock skew | within 0.7 ns across the core domain | 1.45 ns across the top's registers | cda0866, run 18 | open |
+| global route | no overflow | mac_quad: 0 (run 17, 67% usage); chol: 56,903 after one pass, not converged in five rounds of up to 100 iterations | cda0866, runs 17 and 18 | met for mac_quad; open for chol |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
@@ -44,7 +46,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | not run | | open |
-| DRC, LVS, antennas | clean | not run: not routed | | open |
+| DRC, LVS, antennas | clean | mac_quad: 29 detail-route violations after 32 iterations, run not finished; sign-off decks not run | cda0866, run 17 | open |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
