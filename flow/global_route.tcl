@@ -11,6 +11,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock nets lose the tree builder's non-default rules where the settings say so
+if {[info exists clock_rules] && !$clock_rules} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose

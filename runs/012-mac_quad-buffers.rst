@@ -75,6 +75,6 @@ all of them met1 shorts and spacing:
   Metal Spacing       12      1
   Short               13      3
 
-It stayed at 29 from iteration 32 on, each iteration taking 3 to 5 minutes, and had not ended when
-this record was written, so the antenna repair, the ECO, the final database, GDS and views, and
+It stayed near 29 from iteration 32 on and reached 13 by iteration 46, each late iteration taking
+3 to 20 minutes, and had not ended when this record was written, so the antenna repair, the ECO, the final database, GDS and views, and
 the partition's sign-off were not reached in this run.

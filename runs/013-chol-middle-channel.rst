@@ -44,10 +44,23 @@ Global route with 100 congestion iterations on the 0.6 placement dropped the non
 50 clock nets (GRT-0273) and ran five rounds in 70 minutes without reaching a final report, so it
 was stopped. About 250 nets cross each SRAM row, far fewer than the gaps and corridors carry,
 but 17,000 of the first pass's overflow lie in gcells of zero capacity inside the south SRAM row and
-the panel buffers, on nets such as ``panel_read_data`` and write-back's magnitude inputs from SE,
-whose pins face away from their loads. The next step is to find why the router does not take those
-nets around the macros: the pin gcells of the mirrored south macros, and the clock nets whose
-non-default rules it keeps dropping.
+the panel buffers. The nets named there, such as ``panel_read_data[28]`` and
+``u_write_back.mag_se[5]``, have every pin in the middle channel (y = 922 to 955 um) and were
+pushed into the macros by the crowding along the channel's south side. Two more global routes of 50 iterations on the same database took the non-default rules off the
+230 clock nets first, so that the router could not drop them and start again:
+
+========================================== ============== ===============
+figure                                     adjustments    met2 0.15,
+                                           of run 12      met4 0.05
+========================================== ============== ===============
+overflow after 50 iterations               9,296          3,893
+met2 / met4 overflow                       2,915 / 1,505  891 / 625
+runtime (min)                              51             48
+========================================== ============== ===============
+
+Both ran all 50 iterations in one round and were still falling. The flow now removes the clock
+nets' rules at the top before global route (``clock_rules``) and holds back 0.15 of met2 and 0.05
+of met4. Global route of the top has not yet converged with them.
 
 A placement region for write-back in the middle channel could not be tried (GPL-0305, run 16). The
 top is not routed.

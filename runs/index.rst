@@ -27,7 +27,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 14  mac_quad     002eab1    global route  +2.111    0          +0.052 4,113    --    198,000 um2 / --       011
 15  mac_quad     901e3f6    global route  +0.922    0          --     18,470   --    198,000 um2 / --       011
 16  mac_quad     cda0866    global route  +1.019    0          +0.092 0        --    206,000 um2 / --       012
-17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        29    208,000 um2 / --       012
+17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        13    208,000 um2 / --       012
 18  chol         cda0866    global route  -0.090    -0.166     +0.050 56,903   --    3.69 mm2 / --          013
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 

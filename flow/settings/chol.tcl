@@ -78,10 +78,15 @@ set place_density 0.6
 set guides {}
 
 # Routing
-# Capacity kept back per layer at global route. The top needs more of met1 and met2 than a
-# cell-only block leaves, since the macros block them everywhere else.
+# Capacity kept back per layer at global route. Vertical nets have only the gaps and corridors
+# beside the SRAM rows, so met2 and met4 are held back least.
 set routing_layers {met1 met5}
-set layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1 met5 0.1}
+set layer_adjustments {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.1}
+
+# The router kept dropping the clock nets' non-default rules and starting again, and did not
+# converge in five rounds (run 18). With the rules removed first, 50 iterations left 9,296 gcells
+# over, and 3,893 with more of met2 and met4.
+set clock_rules 0
 
 # Clock tree
 # A trunk of clkbuf_16 every 1000 um runs north along the west corridor and east along the middle

@@ -30,7 +30,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | hold | met at ff | +0.092 ns (mac_quad) and +0.050 ns (chol) at ff after the clock tree | runs 16 and 18 | met before routing |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.19 to 5.64 ns at ss, partition registers about 5.1 ns | cda0866, run 18 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 1.45 ns across the top's registers | cda0866, run 18 | open |
-| global route | no overflow | mac_quad: 0 (run 17, 67% usage); chol: 56,903 after one pass, not converged in five rounds of up to 100 iterations | cda0866, runs 17 and 18 | met for mac_quad; open for chol |
+| global route | no overflow | mac_quad: 0 (run 17, 67% usage); chol: 56,903 after one pass, not converged in five rounds of up to 100 iterations, 3,893 after 50 iterations without the clock nets' non-default rules | cda0866, runs 17 and 18 | met for mac_quad; open for chol |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
@@ -46,7 +46,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | not run | | open |
-| DRC, LVS, antennas | clean | mac_quad: 29 detail-route violations after 32 iterations, run not finished; sign-off decks not run | cda0866, run 17 | open |
+| DRC, LVS, antennas | clean | mac_quad: 13 detail-route violations after 46 iterations, run not finished; sign-off decks not run | cda0866, run 17 | open |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
