@@ -9,6 +9,7 @@ ifeq ($(LEVEL),chol)
 PARTITION_TIMING := build/mac_quad/views/mac_quad_ff_n40C_1v95.lib
 MACRO_LEFS := $(SRAMS:%=$(KIT_DIR)/%.lef) build/mac_quad/views/mac_quad.lef
 MACRO_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) build/mac_quad/final.gds
+CLOCK_TOP := flow/clock_top.tcl
 endif
 BACKEND := $(COMMON) $(PARTITION_VIEWS) $(PARTITION_TIMING)
 STREAM_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
@@ -16,7 +17,7 @@ STREAM_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
 .PHONY: cts global_route detail_route eco finish
 
 cts: place
-	$(STAGE) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_top.tcl $(BACKEND) \
+	$(STAGE) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/placed.odb flow/cts.tcl $(CLOCK_TOP) $(BACKEND) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
