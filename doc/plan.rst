@@ -506,10 +506,26 @@ The top's core clock is built in three parts by ``flow/clock_top.tcl``:
   leaf buffer of the register tree, because a macro sink would otherwise get a shallow tree of its
   own and be clocked about 1.5 ns early.
 
-After the tree the script compares the mean clock arrival at the top's registers with the arrival
-at the partition pins plus the partition's insertion delay, and adds a buffer at the root of the
-later branch until they agree within 0.15 ns. The ring clock gets its own small tree from a buffer
-beside its pin.
+The tree builder balances none of its parts against each other. It gives the 112 clock gates a
+shallow tree of their own, as macro sinks, and it leaves leaves of 3 and of 40 registers 0.5 ns
+apart. Its own delay insertion finds no path from the tap to the sinks, because the clock is defined
+at the port, and adds nothing. So after the tree the script balances the top itself:
+
+- A gate whose registers arrive 0.2 ns or more after the register tree's mean takes its clock from
+  the input of its leaf buffer, one level up. These are mostly the write-back gates, whose trees of
+  128 registers are three buffers deep.
+- Every group of sinks with one driver (a gate with its tree, or a leaf buffer) is delayed by a
+  clkbuf_2 or clkdlybuf4s cell to within 0.25 ns of the latest group. Padding every group all the
+  way to the latest raised the mean arrival by 0.2 ns, and the reset pins' bound, which counts from
+  it, lost the same.
+- The partition branch gets a buffer at its root until the partitions' registers, at the pin
+  arrival plus the middle of the partition's insertion delay range, meet the top's mean arrival
+  within 0.15 ns.
+
+The constraints are read again after this, since the port delays count from the mean arrival. On
+the run 18 placement this brought the top's sinks from 4.63 to 5.64 ns to 4.76 to 5.19 ns at ss
+(late arrivals, partitions included, placement parasitics, an estimate). The ring clock gets its own
+small tree from a buffer beside its pin.
 
 The insertion delay limit of 6.0 ns and the 0.7 ns skew are measured across both levels by the
 flat timing script, from the corner pin to every flop and SRAM clock pin.

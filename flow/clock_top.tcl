@@ -162,10 +162,108 @@ set ring_tree_net [clock_buffer clock_ring_root $ring_net [clock_sinks $ring_net
 lappend clock_tree_nets [$ring_tree_net getName]
 
 # After the tree: SRAM clock pins move to the nearest leaf net of the register tree, so that they
-# are clocked with the registers that capture their data, and the partition branch is padded until
-# the partitions' registers meet the top's mean arrival
+# are clocked with the registers that capture their data. Late gates take their clock one level
+# up, every group of sinks that shares a driver is delayed to near the latest group, and the
+# partition branch is padded until the partitions' registers meet the top's mean arrival.
 proc clock_latency {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Registers, SRAMs and partitions end the tree; buffers and gates pass it on. The tree builder's
+# dummy loads have no output net and play no part.
+proc clock_role {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+    return sink
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return none
+  }
+  return stage
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    switch [clock_role $inst] {
+      sink { lappend sinks $iterm }
+      stage { lappend sinks {*}[tree_sinks [[$inst getFirstOutput] getNet]] }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder leaves a few sinks on nets that also drive its own buffers. Each such set of
+# sinks gets a buffer, so that it can be delayed without delaying the buffers beside it.
+proc split_mixed_nets {net} {
+  set sinks {}
+  set stages {}
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    switch [clock_role $inst] {
+      sink { lappend sinks $iterm }
+      stage {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+          lappend stages [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+  }
+  foreach stage $stages {
+    split_mixed_nets $stage
+  }
+  if {[llength $sinks] && [llength $stages]} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      lassign [iterm_location $iterm] sink_x sink_y
+      set x [expr {$x + $sink_x / [llength $sinks]}]
+      set y [expr {$y + $sink_y / [llength $sinks]}]
+    }
+    set name clock_split_[incr ::clock_split_count]
+    clock_buffer $name $net $sinks $x $y $::clock_split_buffer
+    puts [format "%s drives %d sinks split from %s" $name [llength $sinks] [$net getName]]
+  }
+}
+
+# Groups delayed as one: a gate with everything below it, or a buffer that drives only sinks.
+# Each is a list of the pin where a delay goes in and the sinks behind it.
+proc delay_groups {net} {
+  set groups {}
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {[clock_role $inst] ne "stage"} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set sinks [tree_sinks $output]
+      if {[llength $sinks]} {
+        lappend groups [list $iterm $sinks]
+      }
+      continue
+    }
+    set stages 0
+    foreach load [clock_sinks $output] {
+      if {[clock_role [$load getInst]] eq "stage"} {
+        incr stages
+      }
+    }
+    if {$stages} {
+      lappend groups {*}[delay_groups $output]
+    } else {
+      lappend groups [list $iterm [tree_sinks $output]]
+    }
+  }
+  return $groups
+}
+
+proc mean_latency {sinks} {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [clock_latency [iterm_name $iterm]]}]
+  }
+  return [expr {$total / [llength $sinks]}]
 }
 
 proc clock_top_after_tree {} {
@@ -205,37 +303,115 @@ proc clock_top_after_tree {} {
   odb::dbInst_destroy $sram_root
   odb::dbNet_destroy $sram_net
 
-  # Mean register arrival at the slow corner against each partition pin's arrival plus the
-  # partition's own insertion delay
+  set tree_net [[[$block findInst clock_tree_root] findITerm X] getNet]
+  set ::clock_split_count 0
+  split_mixed_nets $tree_net
+
+  # A gate whose tree arrives well after the registers takes its clock from the input of the
+  # leaf buffer that drives it. The write-back gates' trees of 128 registers are three buffers
+  # deep, and the leaves of the gates' own tree drive wires of up to 640 um.
   estimate_parasitics -placement
-  set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    if {[string match *ring* [[$clock getNet] getName]]} continue
-    set arrival [get_property [get_pins [iterm_name $clock]] arrival_max_rise]
-    if {$arrival ne "" && $arrival > 0} {
-      set total [expr {$total + $arrival}]
-      incr count
+  set register_mean [mean_latency [tree_sinks [[[$block findInst clkbuf_regs_0_] findITerm X] getNet]]]
+  set late_gates {}
+  foreach group [delay_groups $tree_net] {
+    lassign $group root sinks
+    if {[[$root getMTerm] getName] ne "CLK"} continue
+    set mean [mean_latency $sinks]
+    if {$mean >= $register_mean + $::clock_gate_hoist} {
+      lappend late_gates $root $mean
     }
   }
-  set register_mean [expr {$total / $count}]
+  foreach {root mean} $late_gates {
+    set leaf [[[$root getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set upper [[$leaf findITerm A] getNet]
+    set lower [$root getNet]
+    $root disconnect
+    $root connect $upper
+    puts [format "%s from %s to %s, its tree %.3f ns against registers %.3f ns" \
+      [iterm_name $root] [$leaf getName] [$upper getName] $mean $register_mean]
 
-  # The partition's insertion delay is the max_clock_tree_path of its timing view
+    # A leaf left with only dummy loads goes
+    set loads 0
+    foreach iterm [clock_sinks $lower] {
+      if {[clock_role [$iterm getInst]] ne "none"} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      foreach iterm [clock_sinks $lower] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $lower
+    }
+  }
+
+  # Delay every group to within clock_delay_window of the latest one. The tree builder balances
+  # neither the gates' trees against the register tree nor its leaves against each other: a leaf
+  # of 3 registers came 0.5 ns before one of 40, and a gate's tree of 128 registers 0.5 ns after
+  # one of 28. The window keeps the mean arrival, from which the port budgets and the reset pins'
+  # bound count, near where it was.
+  for {set round 0} {$round < $::clock_delay_rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [delay_groups $tree_net]
+    set means {}
+    foreach group $groups {
+      lappend means [mean_latency [lindex $group 1]]
+    }
+    if {$round == 0} {
+      set latest_group [tcl::mathfunc::max {*}$means]
+      set target [expr {$latest_group - $::clock_delay_window}]
+    }
+    set inserted 0
+    foreach group $groups mean $means {
+      set best_cell ""
+      set best_error [expr {$target - $mean}]
+      foreach {cell delay} $::clock_delay_cells {
+        set error [expr {abs($target - $mean - $delay)}]
+        if {$error < $best_error - $::clock_delay_gain && $mean + $delay < $latest_group} {
+          set best_cell $cell
+          set best_error $error
+        }
+      }
+      if {$best_cell eq ""} continue
+      set root [lindex $group 0]
+      lassign [iterm_location $root] x y
+      clock_buffer clock_delay_${round}_$inserted [$root getNet] [list $root] $x $y $best_cell
+      incr inserted
+    }
+    puts [format "delay round %d: %d groups, means %.3f to %.3f ns against %.3f ns, %d delays added" \
+      $round [llength $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $inserted]
+    if {!$inserted} break
+  }
+
+  # Mean register arrival at the slow corner against each partition pin's arrival plus the
+  # middle of the partition's own insertion delay
+  estimate_parasitics -placement
+  set register_mean [mean_latency [tree_sinks $tree_net]]
+
+  # The partition's insertion delay is the min and max_clock_tree_path of its timing view
   set file [open $::partition_view_dir/mac_quad_$::corner.lib]
   set view [read $file]
   close $file
-  set insertion 0.0
-  foreach {match rise fall} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $view] {
-    set insertion [expr {max($insertion, $rise, $fall)}]
+  set insertion {}
+  foreach path {min max} {
+    set values {}
+    set pattern [string map [list PATH $path] {PATH_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    foreach {match rise fall} [regexp -all -inline $pattern $view] {
+      lappend values $rise
+    }
+    if {![llength $values]} {
+      error "the partition's timing view gives no $path clock insertion delay"
+    }
+    lappend insertion [tcl::mathfunc::max {*}$values]
   }
-  if {$insertion <= 0} {
+  lassign $insertion insertion_min insertion_max
+  if {$insertion_max <= 0} {
     error "the partition's timing view gives no clock insertion delay"
   }
-  puts [format "partition insertion delay %.3f ns" $insertion]
+  set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+  puts [format "partition insertion delay %.3f to %.3f ns" $insertion_min $insertion_max]
   for {set round 0} {$round < 8} {incr round} {
     set latest 0.0
     foreach instance $::partition_instances {
@@ -258,4 +434,10 @@ proc clock_top_after_tree {} {
       set register_mean [expr {$register_mean + [clock_latency clock_tree_root/A] - [clock_latency clock_balance_$round/A]}]
     }
   }
+
+  # The new cells are legalized before repair, so that hold is repaired on their final places
+  detailed_placement
+
+  # Port delays and the reset pins' bound count from the mean arrival, which the padding moved
+  read_flow_constraints
 }

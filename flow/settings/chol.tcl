@@ -106,4 +106,22 @@ set clock_trunk_step 1000
 set clock_arm_offset 40
 set clock_balance_tolerance 0.15
 set clock_gate_direct_sinks 16
+
+# After the tree a gate whose registers arrive clock_gate_hoist after the register tree's mean
+# takes its clock from the input of its leaf buffer. Then every gate's tree and every leaf group
+# of registers is delayed to within clock_delay_window of the latest group, from cells with these
+# delays at ss when driving one clkbuf_16 (Liberty tables). A cell goes in where it brings the
+# group at least clock_delay_gain closer. Delaying every group to the latest one raised the mean
+# arrival by 0.2 ns, which the reset pins' bound lost one for one.
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_delay_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.27
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.58
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+}
+set clock_gate_hoist 0.2
+set clock_delay_window 0.25
+set clock_delay_gain 0.05
+set clock_delay_rounds 4
 set hold_margin 0.05
