@@ -462,27 +462,34 @@ The SRAMs and the partitions block met1 to met4, so every net between the north 
 halves must pass a gap in the band or a corridor beside it. The first top (2553.92 x 2042.72 um)
 had two 60 um gaps, an east bank flush with the core edge and a 201 um middle channel, and its
 global route overflowed by 287,000 in the band (run 10). The band is now centred with 130 um gaps
-under soft blockages and corridors of about 320 um on both sides, and the banks' pin edges sit
+under soft blockages and corridors of about 400 um on both sides, and the banks' pin edges sit
 against the 6.9 um gcell grid so that their pins fall in gcells outside the macros.
+
+The middle channel holds nearly all of the top's own cells, and every bus between the diagonal unit,
+write-back and the band crosses it east to west. At 398.6 um (a 2760 x 2208.64 um die) the top's
+global route stopped at 3,998 gcells over after 100 iterations. The overflow lay along the east half
+of the channel, and half of it in gcells of no capacity inside the east banks, where nets with every
+pin in the channel had been pushed out of it (run 21). At 529.7 um the same netlist routes with no
+overflow (run 22), while the placed slack fell from -0.310 to -0.426 ns.
 
 The outline follows from these parts:
 
 ======================================= ============================================= ==========
 direction                               parts                                         um
 ======================================= ============================================= ==========
-across                                  margin 10.12, corridor 219.88, partition      2760
+across                                  margin 10.12, corridor 302.68, partition      2925.6
                                         1130.68, channel 39.56, partition 1130.68,
-                                        corridor 218.96, margin 10.12
-up                                      margin 10.88, partition 337.28, channel       2208.64
-                                        140, SRAM row 416.54, middle channel 398.6,
-                                        SRAM row 416.54, channel 140.64, partition
-                                        337.28, margin 10.88 (812 rows of 2.72)
+                                        corridor 301.76, margin 10.12
+up                                      margin 10.88, partition 337.28, channel       2339.2
+                                        140, SRAM row 416.54, middle channel 529.7,
+                                        SRAM row 416.54, channel 140.1, partition
+                                        337.28, margin 10.88 (852 rows of 2.72)
 ======================================= ============================================= ==========
 
-The width comes from the partitions and their channel with corridors wide enough for the stream
-and ring logic, and the height from the 1.25:1 ratio, which leaves the 398.6 um middle channel for the
-diagonal unit and write-back. As goals on ``die_area_um2`` this gives 381,350 um2 for the partition
-(1130.68 x 337.28) and 6,095,846 um2 for the top (2760 x 2208.64).
+The height comes from the partitions, the band and a middle channel tall enough for the diagonal
+unit and write-back to route, and the width from the 1.25:1 ratio, which leaves corridors of about
+300 um beside the partitions for the stream and ring logic. As goals on ``die_area_um2`` this gives
+381,350 um2 for the partition (1130.68 x 337.28) and 6,843,564 um2 for the top (2925.6 x 2339.2).
 
 Clock trees
 -----------

@@ -1,17 +1,18 @@
 # Physical settings of the chol top level, by stage
 
 # Floorplan
-# The die is 2760 x 2208.64 um (1.25:1). The partitions (1130.68 x 337.28 um) sit against the north
+# The die is 2925.6 x 2339.2 um (1.25:1). The partitions (1130.68 x 337.28 um) sit against the north
 # and south core edges with a 39.56 um channel between each pair, which leaves corridors of about
-# 220 um at the west and east. The SRAM band is centred, with 130 um gaps between the macros of a
-# row and corridors of about 320 um beside it, because the SRAMs and partitions block met1 to met4
+# 300 um at the west and east. The SRAM band is centred, with 130 um gaps between the macros of a
+# row and corridors of about 400 um beside it, because the SRAMs and partitions block met1 to met4
 # and every north-south net must pass a gap or a corridor. The north and south channels between
-# the band and the partitions are 140 um high and the middle channel 399 um. The first top die
-# (2553.92 x 2042.72 um, flush east bank, 60 um gaps, 201 um middle channel) overflowed at global
-# route in the band (run 10). Partition corners lie on the 0.92 um and 2.72 um grid, so the
-# mirrored copies keep pins and rows on tracks.
-set die_area {0 0 2760 2208.64}
-set core_area {10.12 10.88 2749.88 2197.76}
+# the band and the partitions are 140 um high and the middle channel 530 um. With a 399 um middle
+# channel (2760 x 2208.64 um die) global route stopped at 3,998 gcells over, half of them inside
+# the east banks where middle-channel nets had detoured (run 21); the first top die (2553.92 x
+# 2042.72 um, 201 um middle channel) overflowed in the band (run 10). Partition corners lie on the
+# 0.92 um and 2.72 um grid, so the mirrored copies keep pins and rows on tracks.
+set die_area {0 0 2925.6 2339.2}
+set core_area {10.12 10.88 2915.48 2328.32}
 set utilization_range {40 65}
 set halo 5
 
@@ -19,16 +20,16 @@ set halo 5
 set bank_2k sky130_sram_2kbyte_1rw1r_32x512_8
 set panel_1k sky130_sram_1kbyte_1rw1r_32x256_8
 set macros [list \
-  mac_quad u_quad_nw R0 230.0 1860.48 \
-  mac_quad u_quad_ne MY 1400.24 1860.48 \
-  mac_quad u_quad_sw MX 230.0 10.88 \
-  mac_quad u_quad_se R180 1400.24 10.88 \
-  $bank_2k *u_bank0* R0 330.4 1303.3 \
-  $panel_1k *u_panel0* R0 1140.16 1322.98 \
-  $bank_2k *u_bank1* R0 1751.8 1303.3 \
-  $bank_2k *u_bank2* MX 330.4 488.16 \
-  $panel_1k *u_panel1* MX 1140.16 488.16 \
-  $bank_2k *u_bank3* MX 1751.8 488.16]
+  mac_quad u_quad_nw R0 312.8 1991.04 \
+  mac_quad u_quad_ne MY 1483.04 1991.04 \
+  mac_quad u_quad_sw MX 312.8 10.88 \
+  mac_quad u_quad_se R180 1483.04 10.88 \
+  $bank_2k *u_bank0* R0 413.2 1434.4 \
+  $panel_1k *u_panel0* R0 1222.96 1454.08 \
+  $bank_2k *u_bank1* R0 1834.6 1434.4 \
+  $bank_2k *u_bank2* MX 413.2 488.16 \
+  $panel_1k *u_panel1* MX 1222.96 488.16 \
+  $bank_2k *u_bank3* MX 1834.6 488.16]
 
 # SRAM band: read ports face the partitions and write ports the middle channel. Soft blockages keep
 # logic out of the gaps, which carry the nets between the north and south halves. The SRAM pins lie
@@ -38,10 +39,10 @@ set macros [list \
 # their pins fall in gcells that lie mostly outside the macro. With the north banks 0.64 um higher,
 # their write ports landed in gcells inside the macros, which had no capacity (run 11).
 set soft_blockages {
-  {1013.5 1303.3 1140.16 1720.48}
-  {1619.94 1303.3 1751.8 1720.48}
-  {1013.5 488.16 1140.16 904.7}
-  {1619.94 488.16 1751.8 904.7}
+  {1096.3 1434.4 1222.96 1851.58}
+  {1702.74 1434.4 1834.6 1851.58}
+  {1096.3 488.16 1222.96 904.7}
+  {1702.74 488.16 1834.6 904.7}
 }
 
 # Pins
