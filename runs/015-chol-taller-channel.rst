@@ -52,5 +52,24 @@ cells, and the incremental global route after that repair ended in GRT-0116. Pla
 do not see the detours around the SRAMs and partitions, which the operand and result nets between
 the middle channel and the partition pins must take.
 
+A global route of the same clock tree database, without the stage's repair, gave the paths
+before repair. The operand paths lead:
+
+::
+
+  u_operands.op_a_sw[30]$_DFF_P_/D     -2.32 (VIOLATED)
+  u_operands.op_a_se[30]$_DFF_P_/D     -2.31 (VIOLATED)
+  u_operands.op_a_ne[14]$_DFF_P_/D     -2.14 (VIOLATED)
+  ...
+  9.828 v wire30498/X (sky130_fd_sc_hd__buf_16)      0.912   (excess select, one wire)
+  11.545 ^ wire30455/X (sky130_fd_sc_hd__buf_16)     0.753
+  12.643 .. 18.429  nor2/inv chain                           (17-bit rounding increment)
+
+The excess select from ``u_operands.tag_excess`` reaches the shifters through about 3.9 ns of
+buffered wire, and the rounding increment after the shift maps to a ripple chain of about 6 ns.
+The operand registers were meant to sit beside their partitions' pins, but all 256 op_a registers
+lie in the middle channel, spread over x = 135 to 2607 um. ``u_diag.u_root.seed`` (-2.32 ns) starts
+at a register driving 0.23 pF at 1.8 ns slew, which the stage's repair fixes.
+
 The taller outline is now the top's floorplan. Not done: the top's timing on routed parasitics, the
 incremental global route after repair, detailed route.

@@ -9,13 +9,16 @@ multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
 ![chol placed](doc/images/chol_placed.png)
 
+The top placed on the 2925.6 x 2339.2 um outline (run 22, a trial on earlier partition views).
+
 **Status: not signed off.** Both levels are placed at full size, and both have their clock trees.
-The partition's global route converges with no overflow since synthesis buffers are removed before
-placement (run 16), and its detailed route has come down to 29 violations (run 17), but neither
-level has a final routed database yet: the top's global route still does not converge (run 18).
-One `make signoff` from a clean checkout (run 14, before these changes) reached `signoff run` at
-both levels, where every check that needs a layout failed on the missing files. Every open item is
-listed in `signoff/pending` and in the table below.
+The partition's global route converges with no overflow (runs 16, 17 and 20) and its detailed route
+came down to 13 violations in one crowded spot (run 17), but it takes about four hours and no
+run has yet finished inside a session, so neither level has a final routed database. The top's
+global route now converges on a taller middle channel (run 22), where global-route parasitics show
+the next problem: -1.04 ns after repair. One `make signoff` from a clean checkout (run 14) reached
+`signoff run` at both levels, where every check that needs a layout failed on the missing files.
+Every open item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -26,11 +29,11 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | WNS +1.149 ns at placement, +1.019 ns after the clock tree; -1.521 ns on global-route parasitics, on slew misses that the ECO stage repairs | cda0866, runs 16 and 17 | open until routed |
-| core clock, chol | 12.0 ns at ss with OCV | WNS -0.310 ns at placement, -0.090 ns after the clock tree (on earlier partition views) | cda0866, run 18 | open: 0.09 ns |
-| hold | met at ff | +0.092 ns (mac_quad) and +0.050 ns (chol) at ff after the clock tree | runs 16 and 18 | met before routing |
-| insertion delay | at most 6.0 ns from the corner pin | top's registers 4.19 to 5.64 ns at ss, partition registers about 5.1 ns | cda0866, run 18 | met before routing, estimate |
-| clock skew | within 0.7 ns across the core domain | 1.45 ns across the top's registers | cda0866, run 18 | open |
-| global route | no overflow | mac_quad: 0 (run 17, 67% usage); chol: 56,903 after one pass, not converged in five rounds of up to 100 iterations, 3,893 after 50 iterations without the clock nets' non-default rules | cda0866, runs 17 and 18 | met for mac_quad; open for chol |
+| core clock, chol | 12.0 ns at ss with OCV | WNS -0.426 ns at placement and -0.119 ns after the clock tree; on global-route parasitics -2.320 ns before repair and -1.038 ns after (earlier partition views) | 98d49ae with the outline of 4490390, run 22 | open: 1.04 ns |
+| hold | met at ff | +0.092 ns (mac_quad) and +0.050 ns (chol) at ff after the clock tree | runs 16 and 22 | met before routing |
+| insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
+| clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
+| global route | no overflow | mac_quad: 0 (67% usage); chol: 3,998 after 100 iterations on the 398.6 um middle channel (run 21), 0 after 19 iterations on the 529.7 um channel (run 22), but the incremental route after repair ends congested | cda0866 and 4490390, runs 20 to 22 | met for mac_quad; open for chol |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
@@ -46,7 +49,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | not run | | open |
-| DRC, LVS, antennas | clean | mac_quad: 13 detail-route violations after 46 iterations, run not finished; sign-off decks not run | cda0866, run 17 | open |
+| DRC, LVS, antennas | clean | mac_quad: 13 detail-route violations after 50 iterations of run 17, all in one crowded spot near the north edge, and 42 after about 30 iterations of run 20; neither run finished in its session; sign-off decks not run | cda0866, runs 17 and 20 | open |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
