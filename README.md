@@ -36,6 +36,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | global route | no overflow | mac_quad: 0 (67% usage); chol: 3,998 after 100 iterations on the 398.6 um middle channel (run 21), 0 after 19 iterations on the 529.7 um channel (run 22), but the incremental route after repair ends congested | cda0866 and 4490390, runs 20 to 22 | met for mac_quad; open for chol |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
+| top utilization (own floorplan check) | the settings' 40 to 65% | 17.2% of the core beside the macros | 4490390, run 22 | open: the range was never derived for the top |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | a293a8f, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
