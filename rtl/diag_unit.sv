@@ -1503,7 +1503,8 @@ module diag_unit (
   logic        l_assembled;
   logic        l_fetched;
   logic [1:0]  l_fetched_pair;
-  logic signed [17:0] l_window [2];
+  logic signed [28:0] l_window [2];
+  logic [3:0]  l_window_shift;
   logic [4:0]  l_widest;
   logic [3:0]  l_shift;
   logic signed [8:0] l_exponent;
@@ -1590,9 +1591,12 @@ module diag_unit (
     .gated_clk   (l_fetch_clk)
   );
 
+  // The pair is held as read and shifted on its way to rounding, so that the shift is not on the
+  // product read port's path
   always_ff @(posedge l_fetch_clk) begin
-    l_window[0] <= 18'(signed'({product_entry_a, 1'b0}) >>> l_shift);
-    l_window[1] <= 18'(signed'({product_entry_b, 1'b0}) >>> l_shift);
+    l_window[0] <= signed'({product_entry_a, 1'b0});
+    l_window[1] <= signed'({product_entry_b, 1'b0});
+    l_window_shift <= l_shift;
     l_fetched_pair <= l_pair[1:0];
     l_fetched_column <= l_column;
   end
@@ -1621,8 +1625,12 @@ module diag_unit (
     logic signed [17:0] rounded;
     logic        keep;
 
+    logic signed [17:0] window;
+
+    assign window = 18'(l_window[p] >>> l_window_shift);
+
     diag_prefix_add #(.WIDTH(18)) u_round (
-      .a   (l_window[p]),
+      .a   (window),
       .b   (18'd1),
       .sum (incremented)
     );
