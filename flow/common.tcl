@@ -151,3 +151,13 @@ proc report_corners {} {
     report_clock_latency -scenes $corner -digits 3
   }
 }
+
+# Padding for every legalisation: conb_1 beside some cells breaks npc.2, and a level may keep
+# detail_padding sites free to the right of every cell, for pin access
+proc placement_padding {} {
+  global detail_padding
+  if {[info exists detail_padding] && $detail_padding} {
+    set_placement_padding -global -right $detail_padding
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}

@@ -20,7 +20,7 @@ clock_tree_synthesis {*}$clock_nets -root_buf $clock_root_buffer -buf_list $cloc
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels \
   -repair_clock_nets
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 detailed_placement
 
 # Port delays count from the mean arrival at the registers, which the SDC finds once the clock

@@ -6,7 +6,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 set reports $build/reports
 
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
-  -droute_end_iter 64 -verbose 1]
+  -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_options
 
 # Each round of diodes routes the design again

@@ -20,7 +20,7 @@ if {[info exists clock_rules] && !$clock_rules} {
   }
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -14,8 +14,7 @@ foreach port {HI LO} {
 }
 repair_design
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

@@ -83,6 +83,8 @@ set guides {}
 # beside the SRAM rows, so met2 and met4 are held back least.
 set routing_layers {met1 met5}
 set layer_adjustments {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.1}
+# Detailed route iterations, the router's default
+set route_iterations 64
 
 # The router kept dropping the clock nets' non-default rules and starting again, and did not
 # converge in five rounds (run 18). With the rules removed first, 50 iterations left 9,296 gcells

@@ -32,15 +32,24 @@ set scan_partitions {}
 # Placement
 set place_density 0.6
 
-# Each MAC row in a region of its own above a 50 um band along the pins, 10 um apart, so that a
+# Each MAC row in a region of its own above a 20 um band along the pins, 10 um apart, so that a
 # row's accumulators, adders and readout stay together instead of spreading across the whole width
-# and crossing every other row's wires
+# and crossing every other row's wires. Above a 50 um band the regions held 64% of their area in
+# cells against a density of 0.6, placement packed their north edges to 0.96, and there the
+# detailed route kept 13 violations after 47 iterations (runs 17 and 20). With the 20 um band the
+# regions hold 50%, the 40 x 25 um bins stay under 0.83 at global placement, and the readout
+# logic sits nearer its pins: -1.52 ns became +0.45 ns at global route (run 24).
 set guides {
-  row_0 {5.52 55.44 277.93 331.84} {g_row[0]. g_round[0].}
-  row_1 {287.93 55.44 560.34 331.84} {g_row[1]. g_round[1].}
-  row_2 {570.34 55.44 842.75 331.84} {g_row[2]. g_round[2].}
-  row_3 {852.75 55.44 1125.16 331.84} {g_row[3]. g_round[3].}
+  row_0 {5.52 25.44 277.93 331.84} {g_row[0]. g_round[0].}
+  row_1 {287.93 25.44 560.34 331.84} {g_row[1]. g_round[1].}
+  row_2 {570.34 25.44 842.75 331.84} {g_row[2]. g_round[2].}
+  row_3 {852.75 25.44 1125.16 331.84} {g_row[3]. g_round[3].}
 }
+
+# One site free to the right of every cell at each legalisation. Most cells are one to three
+# sites wide, so this eases pin access everywhere; with it the 20 x 10 um bins over 0.9 after
+# global route went from 75 to 36, for 0.56 ns of slack at global route (run 24).
+set detail_padding 1
 
 # Clock tree
 set clock_layers {met3 met4}
@@ -55,3 +64,6 @@ set routing_layers {met1 met4}
 # Capacity kept back per layer at global route. With the row guides, 0.3, 0.3, 0.1 and 0.1 left
 # 514 gcells over after 15 iterations, against 17,031 with 0.6, 0.45, 0.2 and 0.15.
 set layer_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
+# Detailed route iterations. Run 20 was clean outside one crowded spot after 30 of them and spent
+# three more hours there; what is left after 40 goes to the ECO stage.
+set route_iterations 40
