@@ -46,10 +46,11 @@ set guides {
   row_3 {852.75 25.44 1125.16 331.84} {g_row[3]. g_round[3].}
 }
 
-# One site free to the right of every cell at each legalisation. Most cells are one to three
-# sites wide, so this eases pin access everywhere; with it the 20 x 10 um bins over 0.9 after
-# global route went from 75 to 36, for 0.56 ns of slack at global route (run 24).
-set detail_padding 1
+# No padding around cells. One site right of every cell at each legalisation halved the 20 x 10 um
+# bins over 0.9 after global route (75 to 36, run 24, padded at placement only) for 0.56 ns of
+# slack, but padded at the clock tree and repair too it left global route 133 gcells over after
+# 100 iterations (run 25, 86% of met2 used against 82% without).
+set detail_padding 0
 
 # Clock tree
 set clock_layers {met3 met4}
