@@ -30,10 +30,14 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        13    208,000 um2 / --       012
 18  chol         cda0866    global route  -0.090    -0.166     +0.050 56,903   --    3.69 mm2 / --          013
 19  chol         cda0866    clock tree    -0.083    -0.306     +0.050 --       --    3.69 mm2 / --          014
-20  mac_quad     0df4073    detail route  -1.521    -2.408     +0.109 0        26    208,000 um2 / --       016
+20  mac_quad     0df4073    detail route  -1.521    -2.408     +0.109 0        13    208,000 um2 / --       016, 017
 21  chol         0df4073    global route  --        --         --     3,998    --    3.69 mm2 / --          015
 22  chol         98d49ae    global route  -1.038    -160.8     +0.032 0        --    3.68 mm2 / --          015
 23  chol         scratch    global route  -3.307    -839.2     --     --       --    3.69 mm2 / 55,580      016
+24  mac_quad     scratch    global route  +0.445    0          +0.052 0        --    210,000 um2 / --       017
+25  mac_quad     1f8dd2a    global route  --        --         --     133      --    -- / --                017
+26  chol         scratch    global route  -4.367    --         -0.339 0        --    3.67 mm2 / 53,780      018
+27  mac_quad     a328b32    global route  +0.445    0          +0.052 0        --    210,000 um2 / --       017
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
