@@ -165,7 +165,10 @@ dict for {name net} $touched {
 puts "eco: [llength [dict keys $touched]] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+# The ECO's route starts from the routed database and works only where wires were destroyed, so it
+# gets fewer iterations than the level's own (eco_route_iterations in the settings, 20 otherwise)
+set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : 20}]
+set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1]
 detailed_route {*}$route_options
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
