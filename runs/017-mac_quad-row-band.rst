@@ -56,3 +56,20 @@ on nets that received antenna diodes after the repair; the ECO stage repairs on 
 
 Run 27's detailed route stops after 40 iterations (``route_iterations``), and the ECO stage now
 routes again every net named in the router's last violation report.
+
+Run 27's detailed route (8 threads, a328b32's settings) took 3 h 42 min with its global route,
+in four rounds of at most 40 iterations:
+
+::
+
+  round                      first iteration   last iteration   then
+  route                      30,711            6                83 antenna violations, 143 diodes
+  after antenna round 1      10,983            7                14 antenna violations, 19 diodes
+  after antenna round 2       2,687            8                 5 antenna violations, 5 diodes
+  after antenna round 3         489            9                 1 net (_03905_, an inv_8 input)
+
+The first route was done in about an hour. Each antenna round legalised its diodes, moved cells
+and so began again with thousands of violations, which took the other two and a half hours. The
+9 violations left are met1 shorts in one window at x = 671 to 693 um, y = 232 to 256 um, inside
+row 2's region (the 40 x 25 um bins there were at 0.83 after global placement). They go to the ECO
+stage, which spreads the cells within 5 um of them and routes their nets again.

@@ -37,7 +37,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 24  mac_quad     scratch    global route  +0.445    0          +0.052 0        --    210,000 um2 / --       017
 25  mac_quad     1f8dd2a    global route  --        --         --     133      --    -- / --                017
 26  chol         scratch    global route  -4.367    --         -0.339 0        --    3.67 mm2 / 53,780      018
-27  mac_quad     a328b32    global route  +0.445    0          +0.052 0        --    210,000 um2 / --       017
+27  mac_quad     a328b32    detail route  +0.445    0          +0.052 0        9     210,000 um2 / --       017
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

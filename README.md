@@ -11,14 +11,24 @@ multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
 The top placed on the 2925.6 x 2339.2 um outline (run 22, a trial on earlier partition views).
 
+![mac_quad placed](doc/images/mac_quad_placed.png)
+
+The partition placed with its four row regions reaching down to a 20 um band along the pins
+(run 27, commit a328b32).
+
 **Status: not signed off.** Both levels are placed at full size, and both have their clock trees.
-The partition's global route converges with no overflow (runs 16, 17 and 20) and its detailed route
-came down to 13 violations in one crowded spot (run 17), but it takes about four hours and no
-run has yet finished inside a session, so neither level has a final routed database. The top's
-global route now converges on a taller middle channel (run 22), where global-route parasitics show
-the next problem: -1.04 ns after repair. One `make signoff` from a clean checkout (run 14) reached
-`signoff run` at both levels, where every check that needs a layout failed on the missing files.
-Every open item is listed in `signoff/pending` and in the table below.
+The partition's row regions now reach down to a 20 um band along its pins (run 27): its global
+route has no overflow and +0.445 ns of slack at ss, and its detailed route ended after 40
+iterations, about an hour, with 6 violations, against 13 after almost five hours before (run 20).
+Antenna repair then took three more routing rounds and left 9 shorts in one spot and one antenna
+net. Its ECO, final database, GDS, views and
+sign-off had not run when this was written. The top's diagonal unit now holds its L window
+unshifted, which takes the worst path of run 22 away; but the top's global-route stage does not
+yet end at this size (run 26: the repair's incremental routes add nanoseconds around the
+diagonal unit, and antenna repair on estimated wires places about 11,000 diodes). One `make
+signoff` from a clean checkout (run 14) reached `signoff run` at both levels, where every check
+that needs a layout failed on the missing files. Every open item is listed in `signoff/pending` and
+in the table below.
 
 ## Targets and results
 
@@ -28,12 +38,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +1.149 ns at placement, +1.019 ns after the clock tree; -1.521 ns on global-route parasitics, on slew misses that the ECO stage repairs | cda0866, runs 16 and 17 | open until routed |
-| core clock, chol | 12.0 ns at ss with OCV | WNS -0.426 ns at placement and -0.119 ns after the clock tree; on global-route parasitics -2.320 ns before repair and -1.038 ns after (earlier partition views) | 98d49ae with the outline of 4490390, run 22 | open: 1.04 ns |
-| hold | met at ff | +0.092 ns (mac_quad) and +0.050 ns (chol) at ff after the clock tree | runs 16 and 22 | met before routing |
+| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.421 ns after the clock tree and +0.445 ns on global-route parasitics, which leave 61 slew and 14 capacitance pins for the ECO stage | a328b32, run 27 | open until routed |
+| core clock, chol | 12.0 ns at ss with OCV | WNS -0.225 ns at placement and -0.346 ns after the clock tree; on global-route parasitics -2.400 ns before repair, -1.203 ns after setup repair and -4.367 ns after the incremental route that follows it (placed partition views; the stage did not end) | ebfc1a2 in scratch, run 26 | open |
+| hold | met at ff | mac_quad +0.052 ns at ff on global-route parasitics (run 27); chol +0.050 ns after the clock tree (run 22), -0.339 ns on global-route parasitics after hold repair (run 26) | runs 22, 26 and 27 | open for chol |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
-| global route | no overflow | mac_quad: 0 (67% usage); chol: 3,998 after 100 iterations on the 398.6 um middle channel (run 21), 0 after 19 iterations on the 529.7 um channel (run 22), but the incremental route after repair ends congested | cda0866 and 4490390, runs 20 to 22 | met for mac_quad; open for chol |
+| global route | no overflow | mac_quad: 0 (70.7% usage, run 27); chol: 0 for the first route on the 529.7 um channel (runs 22 and 26), but the stage's repair and antenna steps do not end (GRT-0232, EST-0005, run 26) | a328b32, runs 22, 26 and 27 | met for mac_quad; open for chol |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 17.2% of the core beside the macros | 4490390, run 22 | open: the range was never derived for the top |
@@ -41,16 +51,16 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | a293a8f, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
 | trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | a293a8f, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
-| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 53,578 | a293a8f, run 9 | open: the diagonal unit |
+| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 53,780 | ebfc1a2, run 26 | open: the diagonal unit |
 | cells, 4 x partition + top | about 87,000 placed | about 173,000 (about 26,700 per partition, 66,582 top) | runs 6 and 9 | open |
-| bench on RTL | every run passes | 11 of 11 runs | 64b66bf | met |
-| coverage | 90% of lines and branches | mac_quad 100% and 97.5%, chol 99.2% and 97.7% | 002eab1, run 14 | met |
-| mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20; chol 27 of 30 and 19 of 20 | 002eab1, run 14 | met |
+| bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only) | ebfc1a2 | met |
+| coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | ebfc1a2, `signoff run` coverage and mutants only | met |
+| mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20 | ebfc1a2, `signoff run` coverage and mutants only | met |
 | scan chains | shift through every chain | mac_quad 2 of 2 pass (own script, placed) | c40220d | met for the placed partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | not run | | open |
-| DRC, LVS, antennas | clean | mac_quad: 13 detail-route violations after 50 iterations of run 17, all in one crowded spot near the north edge, and 42 after about 30 iterations of run 20; neither run finished in its session; sign-off decks not run | cda0866, runs 17 and 20 | open |
+| DRC, LVS, antennas | clean | mac_quad: the detailed route left 9 met1 shorts in one 22 x 24 um window and one net over the antenna ratio, after 40 iterations and three antenna rounds (run 27, 3 h 42 min with global route); the ECO stage and the sign-off decks had not run when this was written | a328b32, run 27 | open |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
