@@ -38,6 +38,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 25  mac_quad     1f8dd2a    global route  --        --         --     133      --    -- / --                017
 26  chol         scratch    global route  -4.367    --         -0.339 0        --    3.67 mm2 / 53,780      018
 27  mac_quad     a328b32    detail route  +0.445    0          +0.052 0        9     210,000 um2 / --       017
+28  mac_quad     scratch    sign-off      -0.419    -2.926     +0.075 0        9     204,680 um2 / 26,802   019
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -16,13 +16,20 @@ The top placed on the 2925.6 x 2339.2 um outline (run 22, a trial on earlier par
 The partition placed with its four row regions reaching down to a 20 um band along the pins
 (run 27, commit a328b32).
 
+![mac_quad routed](doc/images/mac_quad_routed.png)
+
+The partition routed, as its detailed route left it before the ECO stage (runs 27 and 28).
+
 **Status: not signed off.** Both levels are placed at full size, and both have their clock trees.
 The partition's row regions now reach down to a 20 um band along its pins (run 27): its global
 route has no overflow and +0.445 ns of slack at ss, and its detailed route ended after 40
 iterations, about an hour, with 6 violations, against 13 after almost five hours before (run 20).
 Antenna repair then took three more routing rounds and left 9 shorts in one spot and one antenna
-net. Its ECO, final database, GDS, views and
-sign-off had not run when this was written. The top's diagonal unit now holds its L window
+net. A scratch run took that database without its ECO to GDS and views and ran `signoff run` on it
+(run 28): 19 checks pass, among them drc, power, ir, gatesim, clocks and sdc; it fails on one
+short, one antenna net, -0.419 ns of setup at ss on 21 endpoints, the slew misses that the ECO
+repairs, the undeclared scan (now declared, after which equiv and rtl pass) and the missing
+record row. The main build's ECO had not finished when this was written. The top's diagonal unit now holds its L window
 unshifted, which takes the worst path of run 22 away; but the top's global-route stage does not
 yet end at this size (run 26: the repair's incremental routes add nanoseconds around the
 diagonal unit, and antenna repair on estimated wires places about 11,000 diodes). One `make
@@ -38,9 +45,9 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.421 ns after the clock tree and +0.445 ns on global-route parasitics, which leave 61 slew and 14 capacitance pins for the ECO stage | a328b32, run 27 | open until routed |
+| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.445 ns on global-route parasitics (run 27); the sign-off's -0.419 ns at ss on 21 endpoints on the routed database before its ECO, with 648 slew and 136 capacitance pins over, all other modes and corners met (run 28) | a328b32, runs 27 and 28 | open |
 | core clock, chol | 12.0 ns at ss with OCV | WNS -0.225 ns at placement and -0.346 ns after the clock tree; on global-route parasitics -2.400 ns before repair, -1.203 ns after setup repair and -4.367 ns after the incremental route that follows it (placed partition views; the stage did not end) | ebfc1a2 in scratch, run 26 | open |
-| hold | met at ff | mac_quad +0.052 ns at ff on global-route parasitics (run 27); chol +0.050 ns after the clock tree (run 22), -0.339 ns on global-route parasitics after hold repair (run 26) | runs 22, 26 and 27 | open for chol |
+| hold | met at ff | mac_quad +0.075 ns at ff in the sign-off of the routed database before its ECO (run 28); chol +0.050 ns after the clock tree (run 22), -0.339 ns on global-route parasitics after hold repair (run 26) | runs 22, 26 and 27 | open for chol |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
 | global route | no overflow | mac_quad: 0 (70.7% usage, run 27); chol: 0 for the first route on the 529.7 um channel (runs 22 and 26), but the stage's repair and antenna steps do not end (GRT-0232, EST-0005, run 26) | a328b32, runs 22, 26 and 27 | met for mac_quad; open for chol |
@@ -59,8 +66,8 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | scan chains | shift through every chain | mac_quad 2 of 2 pass (own script, placed) | c40220d | met for the placed partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
-| static IR drop | 3% per rail, 1.5% per level | not run | | open |
-| DRC, LVS, antennas | clean | mac_quad: the detailed route left 9 met1 shorts in one 22 x 24 um window and one net over the antenna ratio, after 40 iterations and three antenna rounds (run 27, 3 h 42 min with global route); the ECO stage and the sign-off decks had not run when this was written | a328b32, run 27 | open |
+| static IR drop | 3% per rail, 1.5% per level | mac_quad 0.0075% on each rail from its met4 pins as ideal supplies (sign-off ir) | a328b32, run 28 | met for the partition alone; the top not run |
+| DRC, LVS, antennas | clean | mac_quad before its ECO: the sign-off's drc passes (density not checked); routing and lvs fail on one met1 short and antenna on one net (ratio 458 against 400), left by the detailed route after 40 iterations and three antenna rounds | a328b32, runs 27 and 28 | open |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
