@@ -25,17 +25,20 @@ global_route: cts
 	  -- $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
-	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(BACKEND) \
+	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
 eco: detail_route
-	$(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl $(BACKEND) \
+	$(STAGE) $(BUILD_DIR)/routed_ff_n40C_1v95.spef $(BUILD_DIR)/routed.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \
+	  -- $(OPENROAD) flow/extract.tcl
+	$(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_ss_100C_1v60.spef \
+	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
 
 # Database, DEF, netlist and SPEF; the GDS from the DEF with the platform's layer table, whose LEF
 # paths count from the DEF's folder; then the timing reports, one corner a session
 finish: eco
-	$(STAGE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco.odb flow/finish.tcl $(BACKEND) \
+	$(STAGE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco.odb flow/finish.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/finish.tcl
 	$(STAGE) $(BUILD_DIR)/klayout.lyt $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS) \
 	  -- python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
@@ -48,7 +51,7 @@ finish: eco
 	    -r $(FLOW_HOME)/util/def2stream.py
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  CORNER=$$corner $(STAGE) $(BUILD_DIR)/reports/route_$${corner%%_*}.rpt $(BUILD_DIR)/final.odb \
-	    $(BUILD_DIR)/final.spef flow/route_report.tcl $(BACKEND) \
+	    $(BUILD_DIR)/final_$$corner.spef flow/route_report.tcl $(BACKEND) \
 	    -- $(OPENROAD) flow/route_report.tcl || exit 1; \
 	done
 
@@ -56,6 +59,6 @@ finish: eco
 views: finish
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  CORNER=$$corner $(STAGE) $(BUILD_DIR)/views/$(LEVEL)_$$corner.lib $(BUILD_DIR)/final.odb \
-	    $(BUILD_DIR)/final.spef flow/views.tcl $(BACKEND) \
+	    $(BUILD_DIR)/final_$$corner.spef flow/views.tcl $(BACKEND) \
 	    -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done

@@ -1,6 +1,7 @@
 # Filler, final checks, database, DEF, netlist, parasitics and the routed picture
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/reroute.tcl
 load_stage eco
 set reports $build/reports
 set block [ord::get_db_block]
@@ -31,10 +32,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
-# Extraction drops the router's patches, so it follows write_db
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# Parasitics of each corner with its own rules. Extraction drops the router's patches, so it
+# follows write_db.
+foreach spef_corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+  extract_corner $spef_corner $build/final_$spef_corner.spef 0
+}
 
 # The last detailed route is the ECO's when it rerouted
 set drc_report $reports/route_drc.rpt

@@ -19,8 +19,8 @@ FLAT_INPUTS := $(FLAT_VIEWS)/mac_quad.v $(FLAT_VIEWS)/chol.v
 else
 FLAT_PARTITION_NETLIST ?= build/mac_quad/final.v
 FLAT_TOP_NETLIST ?= build/chol/final.v
-FLAT_PARTITION_SPEF ?= build/mac_quad/final.spef
-FLAT_TOP_SPEF ?= build/chol/final.spef
+FLAT_PARTITION_SPEF ?= build/mac_quad/final_CORNER.spef
+FLAT_TOP_SPEF ?= build/chol/final_CORNER.spef
 FLAT_CLOCKS ?= propagated
 FLAT_INPUTS :=
 endif

@@ -1,9 +1,9 @@
-# Timing of the finished level at one corner, with its extracted parasitics and the scan controls
+# Timing of the finished level at one corner, with that corner's extracted parasitics and the scan controls
 # free as in the flow
 set ::clock_tree_built 1
 source flow/common.tcl
 load_stage final
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 set reports $build/reports
 
 utl::redirectFileBegin $reports/route_[lindex [split $corner _] 0].rpt

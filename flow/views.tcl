@@ -11,7 +11,7 @@ load_stage $view_stage
 # CI's early run of the top takes the views of the placed partition, with estimated wires and an
 # ideal clock
 if {$view_stage eq "final"} {
-  read_spef $build/final.spef
+  read_spef $build/final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

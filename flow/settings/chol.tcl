@@ -128,3 +128,10 @@ set clock_delay_window 0.25
 set clock_delay_gain 0.05
 set clock_delay_rounds 4
 set hold_margin 0.05
+
+# Setup repair at global route: no margin, and only the worst 10% of the failing endpoints. Repair
+# of all 1,582 failing endpoints took 1 h 21 min in run 26 and left -1.203 ns; the top's misses lie
+# in the diagonal unit's logic and placement, which repair does not mend, so here it only takes
+# the edge off before the detailed route.
+set setup_margin 0.0
+set setup_repair_tns 10
