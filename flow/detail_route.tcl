@@ -10,13 +10,16 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
   -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_options
 
-# Each round of diodes routes only the nets of the diodes and of the cells that they moved
+# Each round of diodes routes only the nets of the diodes and of the cells that they moved, in 20
+# iterations: in run 30 the first round's 76 nets kept 3 violations from the 20th iteration to the
+# 40th. Taking in the fixed nets around the violations that remain made them worse (3 to 9, then
+# about 1,200 to start the next route), so that is not done.
+set antenna_options [list -output_drc $reports/route_drc.rpt -droute_end_iter 20 -verbose 1]
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   reroute_snapshot
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  set touched [reroute_touched]
-  reroute_guides $touched
-  reroute_detailed $route_options $route_options $reports/route_drc.rpt $touched
+  reroute_guides [reroute_touched]
+  detailed_route {*}$antenna_options
 }
 reroute_check_open
 check_antennas -report_file $reports/route_antennas.rpt

@@ -91,20 +91,15 @@ reroute_guides $touched
 
 # The ECO's route works only on the touched nets, so it gets fewer iterations than the level's own
 # (eco_route_iterations in the settings, 20 otherwise). Each antenna round routes only the nets of
-# its diodes and of the cells that they moved. Nets that stood fixed but are named in violations
-# join the route after it (reroute_detailed).
+# its diodes and of the cells that they moved.
 set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : 20}]
 set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1]
-# Run 29's first ECO route stalled at 69 violations after 8 iterations against wires that stood
-# fixed, so the first route of each round stops there and the nets in its violations join the next
-set first_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1]
-set touched [reroute_detailed $first_options $route_options $reports/eco_drc.rpt $touched]
+detailed_route {*}$route_options
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   reroute_snapshot
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  set touched [reroute_touched]
-  reroute_guides $touched
-  reroute_detailed $first_options $route_options $reports/eco_drc.rpt $touched
+  reroute_guides [reroute_touched]
+  detailed_route {*}$route_options
 }
 reroute_check_open
 check_antennas -report_file $reports/eco_antennas.rpt

@@ -59,10 +59,12 @@ set setup_repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns :
 # diagonal unit grew to 0.81 pF (run 26), so the slew and capacitance repair runs again after it.
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 route_repaired repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
-route_repaired repair_setup
-repair_design -slew_margin $design_margin -cap_margin $design_margin
-route_repaired repair_design_setup
+if {![info exists setup_repair] || $setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+  route_repaired repair_setup
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  route_repaired repair_design_setup
+}
 repair_timing -hold -hold_margin $hold_margin
 route_repaired repair_hold
 
@@ -89,7 +91,12 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # Diodes where the estimate breaks the antenna rule. The SRAMs and the partition abstract get a gate
 # area on their input pins in their run-time LEFs, so that nets into them are repaired as well.
 # Their load is repaired on the extracted wires by the ECO stage.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The repaired database is kept, so that a trial can start again from here: run 31's top stopped
+# without a message in the antenna repair's second iteration, after 313 jumpers. antenna_options
+# (none unless the settings say otherwise) can keep the repair to diodes.
+write_db $build/global_route_repaired.odb
+set antenna_options [expr {[info exists antenna_options] ? $antenna_options : {}}]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 {*}$antenna_options
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 

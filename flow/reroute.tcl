@@ -95,8 +95,8 @@ proc reroute_touched {{extra {}}} {
 # The detailed router routes every net that has guides, over the wires that it already has, so a
 # database whose nets all keep their guides is routed whole again (run 27's ECO began with 108,668
 # violations, its antenna rounds with 10,983, 2,687 and 489). Only the touched nets keep theirs; the
-# others stand as they are routed, and their guides are kept aside for reroute_widen. A touched net
-# without guides would stay open, so that stops.
+# others stand as they are routed, and their guides are kept aside, to be given back to a net that a
+# later round touches. A touched net without guides would stay open, so that stops.
 proc reroute_guides {touched} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -176,78 +176,6 @@ proc route_report_violations {file} {
     error "reroute: $count violations in $file but [llength $boxes] boxes"
   }
   return [list $count $boxes $nets]
-}
-
-# Nets that stood fixed but lie at a route's violations get their guides back and lose their wires,
-# so that the next route can move them: those that the violations name, and those with a guide
-# within margin um of a violation. Run 29's ECO route stalled at 69 violations between rerouted
-# nets and cells whose pins the fixed wires around them hid. Returns the count of violations and
-# the touched nets with the new ones.
-proc reroute_widen {file touched {margin 1.0}} {
-  lassign [route_report_violations $file] count boxes nets
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set areas {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend areas [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-  }
-  if {[llength $areas] && [info exists ::reroute_kept_guides]} {
-    dict for {name kept} $::reroute_kept_guides {
-      set near 0
-      foreach guide $kept {
-        set rect [lindex $guide 2]
-        set gx0 [$rect xMin]
-        set gy0 [$rect yMin]
-        set gx1 [$rect xMax]
-        set gy1 [$rect yMax]
-        foreach area $areas {
-          lassign $area x0 y0 x1 y1
-          if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
-            set near 1
-            break
-          }
-        }
-        if {$near} break
-      }
-      if {$near} {
-        dict set nets $name [$block findNet $name]
-      }
-    }
-  }
-  set added 0
-  dict for {name net} $nets {
-    if {[dict exists $touched $name]} continue
-    if {![info exists ::reroute_kept_guides] || ![dict exists $::reroute_kept_guides $name]} {
-      error "reroute: net $name of $file has no guides to route it again"
-    }
-    reroute_restore_guides $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set touched $name $net
-    incr added
-  }
-  puts "reroute: $count violations, $added nets that stood fixed at them are routed again"
-  return [list $count $touched]
-}
-
-# Detailed route of the touched nets, first with the options first. While violations remain, up to
-# three more routes with the options options take in the fixed nets at them as well; one of them
-# runs even when no net is added.
-proc reroute_detailed {first options report touched} {
-  detailed_route {*}$first
-  set long 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set before [dict size $touched]
-    lassign [reroute_widen $report $touched] count touched
-    if {$count == 0 || ([dict size $touched] == $before && ($long || $first eq $options))} break
-    detailed_route {*}$options
-    set long 1
-  }
-  return $touched
 }
 
 # After a route, every signal net with more than one pin has wires

@@ -67,14 +67,17 @@ The detailed route of the 699 nets went from 2,289 violations to 69 in eight ite
 stayed there. The 69 lay all over the partition, around resized cells and new buffers (in 20 um
 bins: 10, 9, 9, 6 and fewer), not at the 9 old ones. Every net that they named was among those
 being routed, so the wires that stood fixed around them, named in none, hid the pins. With the
-553 fixed nets that have a guide within 1 um of a violation taken in as well (``reroute_widen``),
-the next route went from 2,309 to 106 violations in ten iterations and was stopped there.
+553 fixed nets that have a guide within 1 um of a violation taken in as well (a scratch procedure,
+``reroute_widen``, since removed), the next route went from 2,309 to 106 violations in ten
+iterations and was stopped there.
 
 What this decided
 -----------------
 
-- The detailed-route stage's antenna rounds and the ECO route only the nets that changed; fixed
-  nets at the violations that remain join the next route.
+- The detailed-route stage's antenna rounds and the ECO route only the nets that changed. Taking
+  the fixed nets at the remaining violations into a further route made things worse here and in
+  run 30's antenna rounds (3 violations became 9, then about 1,200 at the start of the next
+  route), so that was removed.
 - An ECO of about 160 cell changes spread over the whole partition costs this dense a layout more
   routing than it repairs. The slew and setup that it found are moved into the global-route stage:
   slew and capacitance repair with a 20% margin, setup repair with a 0.5 ns margin (the gap between

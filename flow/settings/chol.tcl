@@ -129,9 +129,13 @@ set clock_delay_gain 0.05
 set clock_delay_rounds 4
 set hold_margin 0.05
 
-# Setup repair at global route: no margin, and only the worst 10% of the failing endpoints. Repair
-# of all 1,582 failing endpoints took 1 h 21 min in run 26 and left -1.203 ns; the top's misses lie
-# in the diagonal unit's logic and placement, which repair does not mend, so here it only takes
-# the edge off before the detailed route.
-set setup_margin 0.0
-set setup_repair_tns 10
+# No setup repair at global route. Repair of all 1,582 failing endpoints took 1 h 21 min in run 26
+# and left -1.203 ns; in run 31, on 10% of them, it had not finished its first pass after 70
+# minutes, on u_diag.u_root.seed[10]. The top's misses lie in the diagonal unit's logic and
+# placement, which repair does not mend, so the top goes to detailed route with them, and its
+# sign-off lists them.
+set setup_repair 0
+
+# Antenna repair at global route with diodes only: with jumpers as well, run 31 stopped without a
+# message in the repair's second iteration, and run 26 was left without routes (EST-0005).
+set antenna_options {-diode_only}
