@@ -91,9 +91,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # Diodes where the estimate breaks the antenna rule. The SRAMs and the partition abstract get a gate
 # area on their input pins in their run-time LEFs, so that nets into them are repaired as well.
 # Their load is repaired on the extracted wires by the ECO stage.
-# The repaired database is kept, so that a trial can start again from here: run 31's top stopped
-# without a message in the antenna repair's second iteration, after 313 jumpers. antenna_options
-# (none unless the settings say otherwise) can keep the repair to diodes.
+# The repaired database is kept, so that a trial can start again from here. antenna_options (none
+# unless the settings say otherwise) can, for example, keep the repair to diodes (-diode_only).
 write_db $build/global_route_repaired.odb
 set antenna_options [expr {[info exists antenna_options] ? $antenna_options : {}}]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 {*}$antenna_options

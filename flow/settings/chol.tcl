@@ -135,7 +135,3 @@ set hold_margin 0.05
 # placement, which repair does not mend, so the top goes to detailed route with them, and its
 # sign-off lists them.
 set setup_repair 0
-
-# Antenna repair at global route with diodes only: with jumpers as well, run 31 stopped without a
-# message in the repair's second iteration, and run 26 was left without routes (EST-0005).
-set antenna_options {-diode_only}
