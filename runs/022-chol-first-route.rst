@@ -36,3 +36,21 @@ design area                                  3,726,747 um2, 55% of the core besi
 
 The stage no longer stops where run 26's did: setup and hold are repaired in turn (no GRT-0232),
 and nothing is estimated after the antenna repair (no EST-0005).
+
+Detailed route
+--------------
+
+The detailed route (8 threads, at low priority beside the partition's run 30, 64 iterations
+allowed) read 706,403 guides. Its first iterations::
+
+  [INFO DRT-0199]   Number of violations = 144121.
+  [INFO DRT-0199]   Number of violations = 112971.
+  Viol/Layer        mcon   met1    via   met2   via2   met3   met4   met5
+  Metal Spacing        0  12970      0   3597      0   3337    352     15
+  Short                0  66397     22  17433      2   6738   1864     32
+
+They took 38 and 20 minutes. At that pace the route would not end within the session, so it was
+stopped after the second iteration, to leave the machine to the partition's route. Most
+violations are met1 shorts. The top is therefore not detail-routed. Its next run should start
+from this global route with the whole machine, and look at where the met1 shorts gather before it
+starts.
