@@ -20,22 +20,21 @@ The partition placed with its four row regions reaching down to a 20 um band alo
 
 The partition routed, as its detailed route left it before the ECO stage (runs 27 and 28).
 
-**Status: not signed off.** Both levels are placed at full size, and both have their clock trees.
-The partition's row regions now reach down to a 20 um band along its pins (run 27): its global
-route has no overflow and +0.445 ns of slack at ss, and its detailed route ended after 40
-iterations, about an hour, with 6 violations, against 13 after almost five hours before (run 20).
-Antenna repair then took three more routing rounds and left 9 shorts in one spot and one antenna
-net. A scratch run took that database without its ECO to GDS and views and ran `signoff run` on it
-(run 28): 19 checks pass, among them drc, power, ir, gatesim, clocks and sdc; it fails on one
-short, one antenna net, -0.419 ns of setup at ss on 21 endpoints, the slew misses that the ECO
-repairs, the undeclared scan (now declared, after which equiv and rtl pass) and the missing
-record row. The main build's ECO had not finished when this was written. The top's diagonal unit now holds its L window
-unshifted, which takes the worst path of run 22 away; but the top's global-route stage does not
-yet end at this size (run 26: the repair's incremental routes add nanoseconds around the
-diagonal unit, and antenna repair on estimated wires places about 11,000 diodes). One `make
-signoff` from a clean checkout (run 14) reached `signoff run` at both levels, where every check
-that needs a layout failed on the missing files. Every open item is listed in `signoff/pending` and
-in the table below.
+**Status: not signed off.** Both levels are placed at full size and have their clock trees. The
+partition is being routed again (run 30) with the fixes of this round: its global-route stage now
+repairs slew with a 20% margin and setup with 0.5 ns, which the sign-off's slow-corner extraction
+showed to be needed (run 28 read -0.419 ns where the global route had estimated +0.445 ns); its
+antenna rounds and ECO route only the nets that changed, where before each was a full route of the
+partition; and every stage after the route extracts each corner with the kit's rules, which give
+the sign-off's parasitics to the last digit. In run 30 the global route has no overflow, +0.538 ns
+of setup and +0.072 ns of hold, and the first detailed route ended with no violations. The top's
+global-route stage now ends (run 31, scratch, on the partition's placed views): no overflow, -2.463
+ns at ss without setup repair, hold -0.011 ns at ff. Its detailed route began at 144,121
+violations and would not have ended within the session, so it was stopped; the top is not
+detail-routed, and its timing misses lie in the diagonal unit. One `make signoff` from a clean
+checkout (run 14) reached `signoff run` at both levels, where every check that needs a layout
+failed on the missing files. Every open item is listed in `signoff/pending` and in the table
+below.
 
 ## Targets and results
 
@@ -45,12 +44,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | WNS +0.445 ns on global-route parasitics (run 27); the sign-off's -0.419 ns at ss on 21 endpoints on the routed database before its ECO, with 648 slew and 136 capacitance pins over, all other modes and corners met (run 28) | a328b32, runs 27 and 28 | open |
-| core clock, chol | 12.0 ns at ss with OCV | WNS -0.225 ns at placement and -0.346 ns after the clock tree; on global-route parasitics -2.400 ns before repair, -1.203 ns after setup repair and -4.367 ns after the incremental route that follows it (placed partition views; the stage did not end) | ebfc1a2 in scratch, run 26 | open |
-| hold | met at ff | mac_quad +0.075 ns at ff in the sign-off of the routed database before its ECO (run 28); chol +0.050 ns after the clock tree (run 22), -0.339 ns on global-route parasitics after hold repair (run 26) | runs 22, 26 and 27 | open for chol |
+| core clock, mac_quad | 12.0 ns at ss with OCV | +0.538 ns on global-route parasitics after setup repair with a 0.5 ns margin (run 30); the sign-off read -0.419 ns at ss on run 27's routed database, which had +0.445 ns at global route without margins (run 28) | 1180326, runs 28 and 30 | open |
+| core clock, chol | 12.0 ns at ss with OCV | on global-route parasitics -2.463 ns, TNS -845.9 ns, without setup repair (placed partition views); the detailed route was stopped after two iterations | scratch, run 31 | open |
+| hold | met at ff | mac_quad +0.072 ns at ff on global-route parasitics (run 30) and +0.075 ns in the sign-off of run 27's routed database (run 28); chol -0.011 ns on global-route parasitics after hold repair (run 31) | 1180326, runs 28, 30 and 31 | open |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
-| global route | no overflow | mac_quad: 0 (70.7% usage, run 27); chol: 0 for the first route on the 529.7 um channel (runs 22 and 26), but the stage's repair and antenna steps do not end (GRT-0232, EST-0005, run 26) | a328b32, runs 22, 26 and 27 | met for mac_quad; open for chol |
+| global route | no overflow | mac_quad: 0 (first route 70.7%, the final route after repair 75.0% of met1 and 81.5% of met2, run 30); chol: 0 (33.46%, run 31), and the stage now ends | 1180326, runs 30 and 31 | met for both levels |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 17.2% of the core beside the macros | 4490390, run 22 | open: the range was never derived for the top |
