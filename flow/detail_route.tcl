@@ -10,21 +10,20 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
   -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_options
 
-# Each round of diodes routes only the nets of the diodes and of the cells that they moved, in 20
-# iterations: in run 30 the first round's 76 nets kept 3 violations from the 20th iteration to the
-# 40th. Taking in the fixed nets around the violations that remain made them worse (3 to 9, then
-# about 1,200 to start the next route), so that is not done.
-set antenna_options [list -output_drc $reports/route_drc.rpt -droute_end_iter 20 -verbose 1]
+# Each round of diodes routes the design again. Keeping guides on the changed nets only (as the ECO
+# does) made the rounds short in run 30, but left 674 nets without wires, most likely because the
+# router also rips up fixed nets around the ones that it routes and does not route a net that has
+# no guides (not confirmed: a probe that routed one net that way left none open). So the rounds
+# route with every net's guides, as in run 27.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  reroute_snapshot
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  reroute_guides [reroute_touched]
-  detailed_route {*}$antenna_options
+  detailed_route {*}$route_options
 }
-reroute_check_open
 check_antennas -report_file $reports/route_antennas.rpt
 
+# The database is written before the check for open nets, so that a failed stage can be read
 write_db $build/routed.odb
+reroute_check_open
 
 set report [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]

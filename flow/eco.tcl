@@ -95,13 +95,16 @@ reroute_guides $touched
 set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : 20}]
 set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1]
 detailed_route {*}$route_options
+reroute_open $route_options
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   reroute_snapshot
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   reroute_guides [reroute_touched]
   detailed_route {*}$route_options
+  reroute_open $route_options
 }
-reroute_check_open
 check_antennas -report_file $reports/eco_antennas.rpt
 
+# The database is written before the check for open nets, so that a failed stage can be read
 write_db $build/eco.odb
+reroute_check_open

@@ -178,6 +178,29 @@ proc route_report_violations {file} {
   return [list $count $boxes $nets]
 }
 
+# Run 30's antenna rounds, routed this way, left 674 nets without wires, most likely because the
+# router also rips up fixed nets around the ones that it routes and does not route a net without
+# guides. Such nets get their guides back and are routed again, up to rounds times;
+# reroute_check_open stops the stage on any that are left. This repair has not yet met an open
+# net: the one probe that ran it (one net routed on run 27's database) left none.
+proc reroute_open {options {rounds 3}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        dict set open [$net getName] $net
+      }
+    }
+    if {![dict size $open]} {
+      return
+    }
+    puts "reroute: [dict size $open] nets without wires are routed again"
+    reroute_guides $open
+    detailed_route {*}$options
+  }
+}
+
 # After a route, every signal net with more than one pin has wires
 proc reroute_check_open {} {
   set open {}
