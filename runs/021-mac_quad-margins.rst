@@ -53,3 +53,31 @@ the 3 violations, which gave 9, and the next 102, which gave about 1,200 at the 
 255 after ten iterations. The stage was stopped there, the procedure removed, and antenna rounds
 limited to 20 iterations (cfd3149). The detailed route was then run again from the same global
 route.
+
+The detailed route again
+------------------------
+
+From the same global route, with cfd3149's detailed-route stage (antenna rounds of 20 iterations
+on the changed nets only), the first route repeated the first attempt exactly, to the violation
+(30,242 at the first iteration, none at the 40th, 1 h 45 min). Its antenna check found 41 nets.
+
+- Round 1: 76 nets of the diodes and of the cells that they moved, guides cleared on 25,880
+  others; 2,864 violations at the first iteration, 3 at the 20th.
+- Round 2: 7 nets; 249 violations at the first iteration, 6 at the 20th.
+- After round 2 no net broke the antenna rule.
+
+The stage's new check then found nets without wires::
+
+  Error: detail_route.tcl, 24 reroute: 674 nets without wires after the route: _00037_ _00062_ ...
+
+The stage wrote no database, since the check came before ``write_db``. Run 27's routed database,
+routed with every net's guides, has none (the same check, run on it by hand). The most likely
+cause is that the router also rips up fixed nets around the nets that it routes, and does not route
+a net that has no guides. This was not confirmed: a probe that routed one antenna net this way on
+run 27's database left no net open (and its 20 iterations took the router's violations from 9 to
+13). The antenna rounds went back to run 27's way, routing with every net's guides (5b8245d). The
+database is now written before the check. The ECO keeps its incremental route, and gives any net
+left open its guides back for up to three more routes. That repair has not yet met an open net.
+
+Run 30 therefore has no routed database, and the partition has no final database, views or
+sign-off from it. The main build's routed database is still run 27's.

@@ -40,7 +40,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 27  mac_quad     a328b32    detail route  +0.445    0          +0.052 0        9     210,000 um2 / --       017
 28  mac_quad     scratch    sign-off      -0.419    -2.926     +0.075 0        9     204,680 um2 / 26,802   019
 29  mac_quad     1180326    ECO           +0.445    0          --     --       106   -- / --                020
-30  mac_quad     1180326    global route  +0.538    0          +0.072 0        --    209,968 um2 / --       021
+30  mac_quad     cfd3149    detail route  +0.538    0          +0.072 0        6     209,968 um2 / --       021
 31  chol         scratch    global route  -2.463    -845.9     -0.011 0        --    3.73 mm2 / --          022
 === ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
 

@@ -24,10 +24,14 @@ The partition routed, as its detailed route left it before the ECO stage (runs 2
 partition is being routed again (run 30) with the fixes of this round: its global-route stage now
 repairs slew with a 20% margin and setup with 0.5 ns, which the sign-off's slow-corner extraction
 showed to be needed (run 28 read -0.419 ns where the global route had estimated +0.445 ns); its
-antenna rounds and ECO route only the nets that changed, where before each was a full route of the
-partition; and every stage after the route extracts each corner with the kit's rules, which give
+ECO routes only the nets that changed, where before it was a full route of the partition; and
+every stage after the route extracts each corner with the kit's rules, which give
 the sign-off's parasitics to the last digit. In run 30 the global route has no overflow, +0.538 ns
-of setup and +0.072 ns of hold, and the first detailed route ended with no violations. The top's
+of setup and +0.072 ns of hold, and the first detailed route ended with no violations; but its
+antenna rounds, routed with guides on the changed nets only, left 674 nets without wires, and the
+stage stopped on its own check without writing a database. The rounds are back to routing with
+every net's guides (5b8245d), so the partition's routed database is still run 27's, and its only
+sign-off reading is still run 28's. The top's
 global-route stage now ends (run 31, scratch, on the partition's placed views): no overflow, -2.463
 ns at ss without setup repair, hold -0.011 ns at ff. Its detailed route began at 144,121
 violations and would not have ended within the session, so it was stopped; the top is not
