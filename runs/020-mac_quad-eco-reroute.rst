@@ -74,7 +74,9 @@ iterations and was stopped there.
 What this decided
 -----------------
 
-- The detailed-route stage's antenna rounds and the ECO route only the nets that changed. Taking
+- The detailed-route stage's antenna rounds and the ECO route only the nets that changed. (For the
+  antenna rounds this was taken back after run 30, whose rounds left 674 nets without wires; see
+  the record of run 30.) Taking
   the fixed nets at the remaining violations into a further route made things worse here and in
   run 30's antenna rounds (3 violations became 9, then about 1,200 at the start of the next
   route), so that was removed.
