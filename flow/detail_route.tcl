@@ -10,11 +10,10 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
   -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_options
 
-# Each round of diodes routes the design again. Keeping guides on the changed nets only (as the ECO
-# does) made the rounds short in run 30, but left 674 nets without wires, most likely because the
-# router also rips up fixed nets around the ones that it routes and does not route a net that has
-# no guides (not confirmed: a probe that routed one net that way left none open). So the rounds
-# route with every net's guides, as in run 27.
+# Each round of diodes routes the design again, with every net's guides. With guides on the changed
+# nets only, the rounds were short but left 674 nets without wires in run 30, and the ECO left
+# 1,857 in run 32: the router also rips up fixed nets around the ones that it routes, and it does
+# not route a net that has no guides.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route {*}$route_options

@@ -83,25 +83,18 @@ foreach inst $locked {
 }
 
 # Wires of every net whose pins changed or moved are routed again, and those of the route's
-# violations as well
-set touched [reroute_touched $drc_nets]
+# violations as well. The route keeps every net's guides. With guides on the changed nets only,
+# the router ripped up 1,857 fixed nets around the 117 changed ones and left them without wires
+# (run 32), as the antenna rounds had done in run 30.
+reroute_touched $drc_nets
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-reroute_guides $touched
-
-# The ECO's route works only on the touched nets, so it gets fewer iterations than the level's own
-# (eco_route_iterations in the settings, 20 otherwise). Each antenna round routes only the nets of
-# its diodes and of the cells that they moved.
-set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : 20}]
+set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : $route_iterations}]
 set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1]
 detailed_route {*}$route_options
-reroute_open $route_options
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  reroute_snapshot
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  reroute_guides [reroute_touched]
   detailed_route {*}$route_options
-  reroute_open $route_options
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 

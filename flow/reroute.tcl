@@ -1,4 +1,4 @@
-# Parasitics and incremental detailed routing for the stages that edit a routed database
+# Parasitics and rerouting for the stages that edit a routed database
 
 # Extraction at one corner with the kit's OpenRCX rules for it (maximum at the slow corner, minimum
 # at the fast one, nominal at the typical one) and the cut resistances of the sky130 PDK
@@ -92,51 +92,6 @@ proc reroute_touched {{extra {}}} {
   return $touched
 }
 
-# The detailed router routes every net that has guides, over the wires that it already has, so a
-# database whose nets all keep their guides is routed whole again (run 27's ECO began with 108,668
-# violations, its antenna rounds with 10,983, 2,687 and 489). Only the touched nets keep theirs; the
-# others stand as they are routed, and their guides are kept aside, to be given back to a net that a
-# later round touches. A touched net without guides would stay open, so that stops.
-proc reroute_guides {touched} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $touched $name]} {
-      if {[llength [$net getGuides]] == 0} {
-        reroute_restore_guides $net
-      }
-      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "reroute: net $name is to be routed again but has no guides"
-      }
-    } elseif {[llength [$net getGuides]]} {
-      set kept {}
-      foreach guide [$net getGuides] {
-        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-          [$guide isCongested] [$guide isConnectedToTerm]]
-      }
-      dict set ::reroute_kept_guides $name $kept
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "reroute: [dict size $touched] nets routed again, guides cleared on $cleared others"
-}
-
-# The guides that reroute_guides kept aside for a net, back on it
-proc reroute_restore_guides {net} {
-  set name [$net getName]
-  if {![info exists ::reroute_kept_guides] || ![dict exists $::reroute_kept_guides $name]} {
-    return
-  }
-  foreach kept [dict get $::reroute_kept_guides $name] {
-    lassign $kept layer via_layer box congested term
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsConnectedToTerm $term
-  }
-  dict unset ::reroute_kept_guides $name
-}
-
 # Violations of a detailed route's report: their count, boxes and the signal nets named in them.
 # A line that cannot be read stops the stage.
 proc route_report_violations {file} {
@@ -176,29 +131,6 @@ proc route_report_violations {file} {
     error "reroute: $count violations in $file but [llength $boxes] boxes"
   }
   return [list $count $boxes $nets]
-}
-
-# Run 30's antenna rounds, routed this way, left 674 nets without wires, most likely because the
-# router also rips up fixed nets around the ones that it routes and does not route a net without
-# guides. Such nets get their guides back and are routed again, up to rounds times;
-# reroute_check_open stops the stage on any that are left. This repair has not yet met an open
-# net: the one probe that ran it (one net routed on run 27's database) left none.
-proc reroute_open {options {rounds 3}} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set open {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        dict set open [$net getName] $net
-      }
-    }
-    if {![dict size $open]} {
-      return
-    }
-    puts "reroute: [dict size $open] nets without wires are routed again"
-    reroute_guides $open
-    detailed_route {*}$options
-  }
 }
 
 # After a route, every signal net with more than one pin has wires
