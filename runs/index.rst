@@ -4,45 +4,50 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack figures are at
 ss_100C_1v60 with 5% derates and 0.36 ns setup uncertainty, taken at the last stage that reported
 timing (ideal clocks at placement, propagated after the clock tree, global-route parasitics for a
-run that reached detail route), so they are estimates; SRAM paths rest on the typical-only model.
+run that reached detail route, extracted parasitics from run 32 on), so they are estimates; SRAM
+paths rest on the typical-only model.
 Hold is at ff_n40C_1v95. Overflow is empty until global route and DRC until detail route; DRC is
 the detail router's own count.
 
-=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
-run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow DRC   area / cells            record
-=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
-1   mac_quad     b87065b    placed        +0.484    0          --     --       --    231,000 um2 / 34,411   001
-2   chol         b87065b    placed        -8.970    --         --     --       --    4.38 mm2 / 122,097     002
-3   chol         b87065b    placed        -1.820    -810.4     --     --       --    4.38 mm2 / 122,097     002
-4   chol, model  6833f8d    schedule      --        --         --     --       --    --                     003
-5   mac_quad     b982fc5    placed        +0.093    0          --     --       --    203,536 um2 / 26,696   004
-6   mac_quad     c40220d    placed        +0.131    0          --     --       --    203,536 um2 / 26,696   004
-7   chol         726eba4    placed        -7.328    -13,472    --     --       --    3.86 mm2 / 85,615      005
-8   chol         f478028    placed        -1.954    -95.8      --     --       --    3.79 mm2 / 81,277      006
-9   chol         a293a8f    placed        -0.013    -0.021     --     --       --    3.69 mm2 / 66,582      007
-10  chol         8540445    global route  -1.149    -66.0      +0.032 287,463  --    3.73 mm2 / --          008
-11  chol         ef2c1be    global route  -0.075    --         +0.050 97,477   --    3.69 mm2 / --          009
-12  chol         ef2c1be    global route  -0.182    -0.807     +0.050 89,404   --    3.69 mm2 / --          009
-13  mac_quad     002eab1    clock tree    +2.111    0          +0.052 --       --    198,000 um2 / --       010
-14  mac_quad     002eab1    global route  +2.111    0          +0.052 4,113    --    198,000 um2 / --       011
-15  mac_quad     901e3f6    global route  +0.922    0          --     18,470   --    198,000 um2 / --       011
-16  mac_quad     cda0866    global route  +1.019    0          +0.092 0        --    206,000 um2 / --       012
-17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        13    208,000 um2 / --       012
-18  chol         cda0866    global route  -0.090    -0.166     +0.050 56,903   --    3.69 mm2 / --          013
-19  chol         cda0866    clock tree    -0.083    -0.306     +0.050 --       --    3.69 mm2 / --          014
-20  mac_quad     0df4073    detail route  -1.521    -2.408     +0.109 0        13    208,000 um2 / --       016, 017
-21  chol         0df4073    global route  --        --         --     3,998    --    3.69 mm2 / --          015
-22  chol         98d49ae    global route  -1.038    -160.8     +0.032 0        --    3.68 mm2 / --          015
-23  chol         scratch    global route  -3.307    -839.2     --     --       --    3.69 mm2 / 55,580      016
-24  mac_quad     scratch    global route  +0.445    0          +0.052 0        --    210,000 um2 / --       017
-25  mac_quad     1f8dd2a    global route  --        --         --     133      --    -- / --                017
-26  chol         scratch    global route  -4.367    --         -0.339 0        --    3.67 mm2 / 53,780      018
-27  mac_quad     a328b32    detail route  +0.445    0          +0.052 0        9     210,000 um2 / --       017
-28  mac_quad     scratch    sign-off      -0.419    -2.926     +0.075 0        9     204,680 um2 / 26,802   019
-29  mac_quad     1180326    ECO           +0.445    0          --     --       106   -- / --                020
-30  mac_quad     cfd3149    detail route  +0.538    0          +0.072 0        6     209,968 um2 / --       021
-31  chol         scratch    global route  -2.463    -845.9     -0.011 0        --    3.73 mm2 / --          022
-=== ============ ========== ============= ========= ========== ====== ======== ===== ====================== =========
+=== ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
+run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow DRC     area / cells            record
+=== ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
+1   mac_quad     b87065b    placed        +0.484    0          --     --       --      231,000 um2 / 34,411   001
+2   chol         b87065b    placed        -8.970    --         --     --       --      4.38 mm2 / 122,097     002
+3   chol         b87065b    placed        -1.820    -810.4     --     --       --      4.38 mm2 / 122,097     002
+4   chol, model  6833f8d    schedule      --        --         --     --       --      --                     003
+5   mac_quad     b982fc5    placed        +0.093    0          --     --       --      203,536 um2 / 26,696   004
+6   mac_quad     c40220d    placed        +0.131    0          --     --       --      203,536 um2 / 26,696   004
+7   chol         726eba4    placed        -7.328    -13,472    --     --       --      3.86 mm2 / 85,615      005
+8   chol         f478028    placed        -1.954    -95.8      --     --       --      3.79 mm2 / 81,277      006
+9   chol         a293a8f    placed        -0.013    -0.021     --     --       --      3.69 mm2 / 66,582      007
+10  chol         8540445    global route  -1.149    -66.0      +0.032 287,463  --      3.73 mm2 / --          008
+11  chol         ef2c1be    global route  -0.075    --         +0.050 97,477   --      3.69 mm2 / --          009
+12  chol         ef2c1be    global route  -0.182    -0.807     +0.050 89,404   --      3.69 mm2 / --          009
+13  mac_quad     002eab1    clock tree    +2.111    0          +0.052 --       --      198,000 um2 / --       010
+14  mac_quad     002eab1    global route  +2.111    0          +0.052 4,113    --      198,000 um2 / --       011
+15  mac_quad     901e3f6    global route  +0.922    0          --     18,470   --      198,000 um2 / --       011
+16  mac_quad     cda0866    global route  +1.019    0          +0.092 0        --      206,000 um2 / --       012
+17  mac_quad     cda0866    detail route  -1.521    -2.408     +0.109 0        13      208,000 um2 / --       012
+18  chol         cda0866    global route  -0.090    -0.166     +0.050 56,903   --      3.69 mm2 / --          013
+19  chol         cda0866    clock tree    -0.083    -0.306     +0.050 --       --      3.69 mm2 / --          014
+20  mac_quad     0df4073    detail route  -1.521    -2.408     +0.109 0        13      208,000 um2 / --       016, 017
+21  chol         0df4073    global route  --        --         --     3,998    --      3.69 mm2 / --          015
+22  chol         98d49ae    global route  -1.038    -160.8     +0.032 0        --      3.68 mm2 / --          015
+23  chol         scratch    global route  -3.307    -839.2     --     --       --      3.69 mm2 / 55,580      016
+24  mac_quad     scratch    global route  +0.445    0          +0.052 0        --      210,000 um2 / --       017
+25  mac_quad     1f8dd2a    global route  --        --         --     133      --      -- / --                017
+26  chol         scratch    global route  -4.367    --         -0.339 0        --      3.67 mm2 / 53,780      018
+27  mac_quad     a328b32    detail route  +0.445    0          +0.052 0        9       210,000 um2 / --       017
+28  mac_quad     scratch    sign-off      -0.419    -2.926     +0.075 0        9       204,680 um2 / 26,802   019
+29  mac_quad     1180326    ECO           +0.445    0          --     --       106     -- / --                020
+30  mac_quad     cfd3149    detail route  +0.538    0          +0.072 0        6       209,968 um2 / --       021
+31  chol         scratch    global route  -2.463    -845.9     -0.011 0        --      3.73 mm2 / --          022
+32  mac_quad     2481c9b    detail route  -2.396    -247.5     +0.049 0        0       206,093 um2 / 26,794   024
+33  chol         scratch    detail route  --        --         --     not met  112971  -- / --                023
+34  chol         scratch    global route  -2.372    -929.1     --     not met  --      3.68 mm2 / --          023
+35  mac_quad     scratch    sign-off      -2.396    -247.5     +0.066 0        0       206,093 um2 / 26,794   024
+=== ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
 cells are placed cells without taps.

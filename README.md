@@ -18,27 +18,28 @@ The partition placed with its four row regions reaching down to a 20 um band alo
 
 ![mac_quad routed](doc/images/mac_quad_routed.png)
 
-The partition routed, as its detailed route left it before the ECO stage (runs 27 and 28).
+The partition routed, as its detailed route left it before the ECO stage (run 32, finished and signed
+off as run 35).
 
 **Status: not signed off.** Both levels are placed at full size and have their clock trees. The
-partition is being routed again (run 30) with the fixes of this round: its global-route stage now
-repairs slew with a 20% margin and setup with 0.5 ns, which the sign-off's slow-corner extraction
-showed to be needed (run 28 read -0.419 ns where the global route had estimated +0.445 ns); its
-ECO routes only the nets that changed, where before it was a full route of the partition; and
-every stage after the route extracts each corner with the kit's rules, which give
-the sign-off's parasitics to the last digit. In run 30 the global route has no overflow, +0.538 ns
-of setup and +0.072 ns of hold, and the first detailed route ended with no violations; but its
-antenna rounds, routed with guides on the changed nets only, left 674 nets without wires, and the
-stage stopped on its own check without writing a database. The rounds are back to routing with
-every net's guides (5b8245d), so the partition's routed database is still run 27's, and its only
-sign-off reading is still run 28's. The top's
-global-route stage now ends (run 31, scratch, on the partition's placed views): no overflow, -2.463
-ns at ss without setup repair, hold -0.011 ns at ff. Its detailed route began at 144,121
-violations and would not have ended within the session, so it was stopped; the top is not
-detail-routed, and its timing misses lie in the diagonal unit. One `make signoff` from a clean
-checkout (run 14) reached `signoff run` at both levels, where every check that needs a layout
-failed on the missing files. Every open item is listed in `signoff/pending` and in the table
-below.
+partition is detail-routed with no route, antenna, DRC or LVS violation: its sign-off (run 35, on
+run 32's routed database taken through the finish stage in a scratch checkout) passes every check
+but slack and electrical, and the record check, which only a main-build run can satisfy. Setup
+misses by 2.396 ns at 161 endpoints, and 161 pins break the slew limit at ss. They come from a
+few nets that the global-route stage's last whole route took a long way round after the repair
+(one net of two loads 45 x 139 um apart was routed 300 um east and back), so that stage's repair
+never saw them. The ECO that should mend them routes the whole partition again when it runs in a
+new session (67,193 violations at its first iteration), and it had not ended when this was
+written, so the partition has no final database of the main build yet.
+
+The top is not detail-routed. Its detailed route fails evenly along the middle channel, which holds
+nearly all of its logic, and a global route that holds met1 back, with the cells placed at a
+density of 0.6 or 0.4, still overflowed after 33 and 88 extra iterations (runs 33 and 34). The
+channel carries more wire than it can hold, and the diagonal unit, about 34,000 of the top's 53,780
+cells against 6,000 planned, is the main source, with the top's worst setup paths. A smaller
+diagonal unit is the next RTL change. One `make signoff` from a clean checkout (run 14) reached
+`signoff run` at both levels, where every check that needs a layout failed on the missing files.
+Every open item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -48,14 +49,14 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | +0.538 ns on global-route parasitics after setup repair with a 0.5 ns margin (run 30); the sign-off read -0.419 ns at ss on run 27's routed database, which had +0.445 ns at global route without margins (run 28) | 1180326, runs 28 and 30 | open |
-| core clock, chol | 12.0 ns at ss with OCV | on global-route parasitics -2.463 ns, TNS -845.9 ns, without setup repair (placed partition views); the detailed route was stopped after two iterations | scratch, run 31 | open |
-| hold | met at ff | mac_quad +0.072 ns at ff on global-route parasitics (run 30) and +0.075 ns in the sign-off of run 27's routed database (run 28); chol -0.011 ns on global-route parasitics after hold repair (run 31) | 1180326, runs 28, 30 and 31 | open |
+| core clock, mac_quad | 12.0 ns at ss with OCV | -2.396 ns and TNS -247.5 ns at 161 endpoints in the sign-off of run 32's routed database before its ECO (run 35); +0.538 ns on global-route parasitics (run 30), where the last whole route's detours are not seen | 2481c9b and 947dd6d, runs 32 and 35 | open |
+| core clock, chol | 12.0 ns at ss with OCV | on global-route parasitics -2.463 ns, TNS -845.9 ns, without setup repair (placed partition views); 1,288 endpoints in 115 register groups, led by the diagonal unit (run 33's reading of run 31's route) | scratch, runs 31 and 33 | open |
+| hold | met at ff | mac_quad +0.066 ns at ff in the sign-off of run 32's routed database (run 35); chol -0.011 ns on global-route parasitics after hold repair (run 31) | runs 31 and 35 | met for the partition, open for the top |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
-| global route | no overflow | mac_quad: 0 (first route 70.7%, the final route after repair 75.0% of met1 and 81.5% of met2, run 30); chol: 0 (33.46%, run 31), and the stage now ends | 1180326, runs 30 and 31 | met for both levels |
+| global route | no overflow | mac_quad: 0 (run 30, whose route run 32 detail-routed); chol: 0 with the top's own adjustments (33.46%, run 31), but the detailed route fails along the middle channel, and with met1 held back (0.55) the global route still overflowed after 33 and 88 extra iterations (runs 33 and 34) | 1180326, runs 30, 31, 33 and 34 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
-| partition starting utilization | 50% | 49.5% of the core when placement starts (own check) | 002eab1, run 13 | met |
+| partition starting utilization | 50% | 50.2% of the core when placement starts, 55.8% in the final database (own check on run 35) | 947dd6d, run 35 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 17.2% of the core beside the macros | 4490390, run 22 | open: the range was never derived for the top |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
@@ -66,11 +67,11 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only) | ebfc1a2 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | ebfc1a2, `signoff run` coverage and mutants only | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20 | ebfc1a2, `signoff run` coverage and mutants only | met |
-| scan chains | shift through every chain | mac_quad 2 of 2 pass (own script, placed) | c40220d | met for the placed partition |
+| scan chains | shift through every chain | mac_quad 2 of 2 pass on the final netlist of run 35 (own script, 1,387 and 1,388 flops) | 947dd6d, run 35 | met for the partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
-| static IR drop | 3% per rail, 1.5% per level | mac_quad 0.0075% on each rail from its met4 pins as ideal supplies (sign-off ir) | a328b32, run 28 | met for the partition alone; the top not run |
-| DRC, LVS, antennas | clean | mac_quad before its ECO: the sign-off's drc passes (density not checked); routing and lvs fail on one met1 short and antenna on one net (ratio 458 against 400), left by the detailed route after 40 iterations and three antenna rounds | a328b32, runs 27 and 28 | open |
+| static IR drop | 3% per rail, 1.5% per level | mac_quad 0.0076% (0.136 mV) from its met4 pins as ideal supplies (sign-off ir) | 947dd6d, run 35 | met for the partition alone; the top not run |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on run 32's routed database (run 35; 236 KLayout rules, density not checked); slew breaks the limit at 161 pins and capacitance at 28 (electrical) | 947dd6d, run 35 | met for the partition's routed database; the top not routed |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
