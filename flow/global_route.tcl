@@ -68,10 +68,29 @@ if {![info exists setup_repair] || $setup_repair} {
 repair_timing -hold -hold_margin $hold_margin
 route_repaired repair_hold
 
-# Reports on the repaired routes, before the final route and the antenna diodes. After the antenna
-# repair the estimate has no routes to read (EST-0005 at the top in run 26), and a global route made
-# again left the parasitics inconsistent for the next repair (EST-0104, run 30's first global
-# route), so nothing is repaired or estimated after them.
+# The incremental routes may leave gcells over, and the detailed route refuses guides marked
+# congested (DRT-0352, run 30's first detailed route, after 20% repair margins). So the repaired
+# design is routed again whole; this route may not leave any gcell over.
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_final.rpt -verbose
+
+# That route sends some nets a long way round where the incremental ones had not: in run 30 it took
+# _11828_, whose loads lie 45 x 139 um from its driver, 300 um east and back, for -1.19 ns and 43
+# slew misses that the detailed route kept (-2.40 ns once extracted, run 35). Its own parasitics
+# are repaired once more, with an incremental route that may not leave a gcell over (run 36).
+estimate_parasitics -global_routing
+puts "global route after the final route: setup [format %.3f [worst_slack -max]] ns,\
+  hold [format %.3f [worst_slack -min]] ns, [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance pins over"
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final_repair.rpt
+estimate_parasitics -global_routing
+puts "global route after its repair: setup [format %.3f [worst_slack -max]] ns,\
+  hold [format %.3f [worst_slack -min]] ns"
+
+# Reports before the antenna diodes. After the antenna repair the estimate has no routes to read
+# (EST-0005 at the top in run 26), so nothing is repaired or estimated after it.
 utl::redirectFileBegin $reports/global_route_summary.rpt
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -82,11 +101,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance input_pin fanout} -digits 3 > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance input_pin fanout} -digits 3 > $reports/global_route_hold.rpt
-
-# The incremental routes may leave gcells over, and the detailed route refuses guides marked
-# congested (DRT-0352, run 30's first detailed route, after 20% repair margins). So the repaired
-# design is routed again whole; this route may not leave any gcell over.
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_final.rpt -verbose
 
 # Diodes where the estimate breaks the antenna rule. The SRAMs and the partition abstract get a gate
 # area on their input pins in their run-time LEFs, so that nets into them are repaired as well.
