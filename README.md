@@ -29,8 +29,10 @@ misses by 2.396 ns at 161 endpoints, and 161 pins break the slew limit at ss. Th
 few nets that the global-route stage's last whole route took a long way round after the repair
 (one net of two loads 45 x 139 um apart was routed 300 um east and back), so that stage's repair
 never saw them. The ECO that should mend them routes the whole partition again when it runs in a
-new session (67,193 violations at its first iteration), and it had not ended when this was
-written, so the partition has no final database of the main build yet.
+new session (67,193 violations at its first iteration), so it was stopped. Instead, 54e9655
+repairs slew and capacitance on that last global route itself: +0.931 ns and no pin over on
+global-route parasitics, where the unrepaired route read -1.192 ns (scratch run 36). The partition
+is being routed again from there (run 37), and has no final database of the main build yet.
 
 The top is not detail-routed. Its detailed route fails evenly along the middle channel, which holds
 nearly all of its logic, and a global route that holds met1 back, with the cells placed at a
@@ -54,7 +56,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | hold | met at ff | mac_quad +0.066 ns at ff in the sign-off of run 32's routed database (run 35); chol -0.011 ns on global-route parasitics after hold repair (run 31) | runs 31 and 35 | met for the partition, open for the top |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers 4.61 to 5.55 ns at ss (run 22); partition registers 5.02 to 5.15 ns (run 19) | runs 19 and 22 | met before routing, estimate |
 | clock skew | within 0.7 ns across the core domain | 0.434 ns late against late across all sinks with the partitions on the run 18 placement (run 19); 0.943 ns early against late across the top's registers on the run 22 placement | 98d49ae, runs 19 and 22 | open, estimate |
-| global route | no overflow | mac_quad: 0 (run 30, whose route run 32 detail-routed); chol: 0 with the top's own adjustments (33.46%, run 31), but the detailed route fails along the middle channel, and with met1 held back (0.55) the global route still overflowed after 33 and 88 extra iterations (runs 33 and 34) | 1180326, runs 30, 31, 33 and 34 | met for the partition; open for the top |
+| global route | no overflow | mac_quad: 0, and after the repair on the last whole route (54e9655) +0.931 ns with no slew or capacitance pin over on global-route parasitics (run 36); chol: 0 with the top's own adjustments (33.46%, run 31), but the detailed route fails along the middle channel, and with met1 held back (0.55) the global route still overflowed after 33 and 88 extra iterations (runs 33 and 34) | 54e9655, runs 31, 33, 34 and 36 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.8% in the final database (own check on run 35) | 947dd6d, run 35 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 17.2% of the core beside the macros | 4490390, run 22 | open: the range was never derived for the top |
