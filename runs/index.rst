@@ -48,7 +48,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 34  chol         scratch    global route  -2.372    -929.1     --     not met  --      3.68 mm2 / --          023
 35  mac_quad     scratch    sign-off      -2.396    -247.5     +0.066 0        0       206,093 um2 / 26,794   024
 36  mac_quad     scratch    global route  +0.931    0          +0.068 0        --      -- / --                025
-37  mac_quad     54e9655    running       --        --         --     --       --      -- / --                025
+37  mac_quad     54e9655    global route  +0.931    0          +0.068 0        --      210,363 um2 / --       025
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
