@@ -34,8 +34,8 @@ The incremental route of this last repair touched 14 new nets and the resized ce
 left no gcell over, so the detailed route can take its guides. 54e9655 makes this part of the
 stage, and moves the stage's reports after it.
 
-Run 37 is the main build of the partition from the same clock tree on 54e9655, at 12 threads so
-that it can reach a routed database within the session. Its global-route stage gave the same
+Run 37 is the main build of the partition from the same clock tree on 54e9655, at 12 threads, so
+that its detailed route ends sooner than at 8. Its global-route stage gave the same
 figures as run 36 (+0.931 ns and hold +0.068 ns after the last repair, no slew or capacitance pin
 over, 210,363 um2 of design area, one antenna net left for the detailed route). Its detailed route
 was still running when this record was written, and its figures are not part of this record.

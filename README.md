@@ -29,7 +29,7 @@ misses by 2.396 ns at 161 endpoints, and 161 pins break the slew limit at ss. Th
 few nets that the global-route stage's last whole route took a long way round after the repair
 (one net of two loads 45 x 139 um apart was routed 300 um east and back), so that stage's repair
 never saw them. The ECO that should mend them routes the whole partition again when it runs in a
-new session (67,193 violations at its first iteration), so it was stopped. Instead, 54e9655
+new OpenROAD session (67,193 violations at its first iteration), so it was stopped. Instead, 54e9655
 repairs slew and capacitance on that last global route itself: +0.931 ns and no pin over on
 global-route parasitics, where the unrepaired route read -1.192 ns (scratch run 36). The partition
 is being routed again from there (run 37), and has no final database of the main build yet.
