@@ -469,27 +469,32 @@ The middle channel holds nearly all of the top's own cells, and every bus betwee
 write-back and the band crosses it east to west. At 398.6 um (a 2760 x 2208.64 um die) the top's
 global route stopped at 3,998 gcells over after 100 iterations. The overflow lay along the east half
 of the channel, and half of it in gcells of no capacity inside the east banks, where nets with every
-pin in the channel had been pushed out of it (run 21). At 529.7 um the same netlist routes with no
-overflow (run 22), while the placed slack fell from -0.310 to -0.426 ns.
+pin in the channel had been pushed out of it (run 21). At 529.7 um (a 2925.6 x 2339.2 um die) the
+global route passed with the top's layer adjustments (run 22), but the detailed route then failed
+evenly along the channel, 71% of its markers on met1 (run 33). Those adjustments count most of
+met1 as free, where the cells' pins and rails leave little room. With met1 held back at 0.55, run
+26's clock-tree database left 56,261 gcells over after 30 extra iterations, in the channel and
+again inside the banks beside it (run 41). With the middle channel at 826.4 um the same probe leaves 403 (run
+40), so the top now has that channel.
 
 The outline follows from these parts:
 
 ======================================= ============================================= ==========
 direction                               parts                                         um
 ======================================= ============================================= ==========
-across                                  margin 10.12, corridor 302.68, partition      2925.6
+across                                  margin 10.12, corridor 489.44, partition      3298.2
                                         1130.68, channel 39.56, partition 1130.68,
-                                        corridor 301.76, margin 10.12
-up                                      margin 10.88, partition 337.28, channel       2339.2
-                                        140, SRAM row 416.54, middle channel 529.7,
-                                        SRAM row 416.54, channel 140.1, partition
-                                        337.28, margin 10.88 (852 rows of 2.72)
+                                        corridor 487.6, margin 10.12
+up                                      margin 10.88, partition 337.28, channel       2638.4
+                                        140, SRAM row 416.54, middle channel 826.4,
+                                        SRAM row 416.54, channel 142.6, partition
+                                        337.28, margin 10.88 (962 rows of 2.72)
 ======================================= ============================================= ==========
 
 The height comes from the partitions, the band and a middle channel tall enough for the diagonal
 unit and write-back to route, and the width from the 1.25:1 ratio, which leaves corridors of about
-300 um beside the partitions for the stream and ring logic. As goals on ``die_area_um2`` this gives
-381,350 um2 for the partition (1130.68 x 337.28) and 6,843,564 um2 for the top (2925.6 x 2339.2).
+490 um beside the partitions for the stream and ring logic. As goals on ``die_area_um2`` this gives
+381,350 um2 for the partition (1130.68 x 337.28) and 8,701,971 um2 for the top (3298.2 x 2638.4).
 
 Clock trees
 -----------

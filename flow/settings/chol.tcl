@@ -1,18 +1,19 @@
 # Physical settings of the chol top level, by stage
 
 # Floorplan
-# The die is 2925.6 x 2339.2 um (1.25:1). The partitions (1130.68 x 337.28 um) sit against the north
+# The die is 3298.2 x 2638.4 um (1.25:1). The partitions (1130.68 x 337.28 um) sit against the north
 # and south core edges with a 39.56 um channel between each pair, which leaves corridors of about
-# 300 um at the west and east. The SRAM band is centred, with 130 um gaps between the macros of a
-# row and corridors of about 400 um beside it, because the SRAMs and partitions block met1 to met4
-# and every north-south net must pass a gap or a corridor. The north and south channels between
-# the band and the partitions are 140 um high and the middle channel 530 um. With a 399 um middle
-# channel (2760 x 2208.64 um die) global route stopped at 3,998 gcells over, half of them inside
-# the east banks where middle-channel nets had detoured (run 21); the first top die (2553.92 x
-# 2042.72 um, 201 um middle channel) overflowed in the band (run 10). Partition corners lie on the
-# 0.92 um and 2.72 um grid, so the mirrored copies keep pins and rows on tracks.
-set die_area {0 0 2925.6 2339.2}
-set core_area {10.12 10.88 2915.48 2328.32}
+# 490 um at the west and east. The SRAM band is centred, with 130 um gaps between the macros of a
+# row and corridors of about 590 um beside it, because the SRAMs and partitions block met1 to met4
+# and every north-south net must pass a gap or a corridor. The south and north channels between
+# the band and the partitions are 140 and 142.6 um high and the middle channel 826.4 um. On the
+# 2925.6 x 2339.2 um die (530 um middle channel) global route passed with the adjustments below,
+# but detailed route failed along the whole channel, and with met1 held back to its real capacity
+# global route left 56,261 gcells over, in the channel and inside the banks beside it (runs 33 and
+# 41). The same probe leaves 403 on this die (run 40). Partition corners lie on the 0.92 um and
+# 2.72 um grid, so the mirrored copies keep pins and rows on tracks.
+set die_area {0 0 3298.2 2638.4}
+set core_area {10.12 10.88 3288.08 2627.52}
 set utilization_range {40 65}
 set halo 5
 
@@ -20,16 +21,16 @@ set halo 5
 set bank_2k sky130_sram_2kbyte_1rw1r_32x512_8
 set panel_1k sky130_sram_1kbyte_1rw1r_32x256_8
 set macros [list \
-  mac_quad u_quad_nw R0 312.8 1991.04 \
-  mac_quad u_quad_ne MY 1483.04 1991.04 \
-  mac_quad u_quad_sw MX 312.8 10.88 \
-  mac_quad u_quad_se R180 1483.04 10.88 \
-  $bank_2k *u_bank0* R0 413.2 1434.4 \
-  $panel_1k *u_panel0* R0 1222.96 1454.08 \
-  $bank_2k *u_bank1* R0 1834.6 1434.4 \
-  $bank_2k *u_bank2* MX 413.2 488.16 \
-  $panel_1k *u_panel1* MX 1222.96 488.16 \
-  $bank_2k *u_bank3* MX 1834.6 488.16]
+  mac_quad u_quad_nw R0 499.56 2290.24 \
+  mac_quad u_quad_ne MY 1669.8 2290.24 \
+  mac_quad u_quad_sw MX 499.56 10.88 \
+  mac_quad u_quad_se R180 1669.8 10.88 \
+  $bank_2k *u_bank0* R0 599.5 1731.1 \
+  $panel_1k *u_panel0* R0 1409.26 1750.78 \
+  $bank_2k *u_bank1* R0 2020.9 1731.1 \
+  $bank_2k *u_bank2* MX 599.5 488.16 \
+  $panel_1k *u_panel1* MX 1409.26 488.16 \
+  $bank_2k *u_bank3* MX 2020.9 488.16]
 
 # SRAM band: read ports face the partitions and write ports the middle channel. Soft blockages keep
 # logic out of the gaps, which carry the nets between the north and south halves. The SRAM pins lie
@@ -39,10 +40,10 @@ set macros [list \
 # their pins fall in gcells that lie mostly outside the macro. With the north banks 0.64 um higher,
 # their write ports landed in gcells inside the macros, which had no capacity (run 11).
 set soft_blockages {
-  {1096.3 1434.4 1222.96 1851.58}
-  {1702.74 1434.4 1834.6 1851.58}
-  {1096.3 488.16 1222.96 904.7}
-  {1702.74 488.16 1834.6 904.7}
+  {1282.6 1731.1 1409.26 2148.28}
+  {1889.04 1731.1 2020.9 2148.28}
+  {1282.6 488.16 1409.26 904.7}
+  {1889.04 488.16 2020.9 904.7}
 }
 
 # Pins
