@@ -49,6 +49,8 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 35  mac_quad     scratch    sign-off      -2.396    -247.5     +0.066 0        0       206,093 um2 / 26,794   024
 36  mac_quad     scratch    global route  +0.931    0          +0.068 0        --      -- / --                025
 37  mac_quad     54e9655    global route  +0.931    0          +0.068 0        --      210,363 um2 / --       025
+40  chol         scratch    global route  -2.440    --         +0.017 0        --      3.80 mm2 / --          026
+41  chol         scratch    global route  --        --         --     56,261   --      3.67 mm2 / --          026
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
