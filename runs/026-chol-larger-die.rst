@@ -61,6 +61,12 @@ A global route with met1 at 0.5 in the stage itself also left no gcell over, but
 9.26 m and setup after the last repair to -3.194 ns, with hold at -0.076 ns, so the top keeps met1 at
 0.3 until a detailed route says otherwise.
 
+The detailed route of run 40's first global route (the top's own adjustments, 3 threads, scratch)
+began at 96,184 violations and stood at 75,686 after its second iteration. On the old die run 33 gave
+144,121 and 112,971 at the same points. The larger die has about a third fewer violations, but they
+fall at the same slow rate of about a fifth an iteration, so it does not converge either. The route
+was stopped there.
+
 bea4eb1 moves the top to the larger die. The plan's outline table and the top's ``die_area_um2``
 goal follow it.
 

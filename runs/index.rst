@@ -49,8 +49,10 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 35  mac_quad     scratch    sign-off      -2.396    -247.5     +0.066 0        0       206,093 um2 / 26,794   024
 36  mac_quad     scratch    global route  +0.931    0          +0.068 0        --      -- / --                025
 37  mac_quad     54e9655    global route  +0.931    0          +0.068 0        --      210,363 um2 / --       025
+39  mac_quad     ea98abc    detail route  -0.108    -0.108     +0.070 0        0       -- / --                027
 40  chol         scratch    global route  -2.440    --         +0.017 0        --      3.80 mm2 / --          026
 41  chol         scratch    global route  --        --         --     56,261   --      3.67 mm2 / --          026
+42  mac_quad     scratch    sign-off      -0.108    -0.108     +0.072 0        0       206,608 um2 / 26,856   027
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
