@@ -65,7 +65,19 @@ The detailed route of run 40's first global route (the top's own adjustments, 3 
 began at 96,184 violations and stood at 75,686 after its second iteration. On the old die run 33 gave
 144,121 and 112,971 at the same points. The larger die has about a third fewer violations, but they
 fall at the same slow rate of about a fifth an iteration, so it does not converge either. The route
-was stopped there.
+was stopped there, and a probe of the same two iterations wrote the router's report::
+
+  total 20116
+  type 7914 ('Short', 'met1')
+  type 6574 ('Metal Spacing', 'met1')
+  type 2019 ('Metal Spacing', 'met3')
+  srcs 2108 ('Metal Spacing', ('net', 'power'))
+
+As on the old die, 72% of the markers are met1 shorts and spacing between signal nets, and they
+spread evenly over every 100 um square that holds cells, with 192 to 450 in each of the worst thirty.
+The channel is no longer short of global capacity, so what is left is local: the placer packs the
+top's cells to its density of 0.6 wherever they stand, and the tree, the repairs and the diodes
+add to that, where the partition routes clean from 50% at the start of placement.
 
 bea4eb1 moves the top to the larger die. The plan's outline table and the top's ``die_area_um2``
 goal follow it.
@@ -77,3 +89,7 @@ The ring clock's root buffer (``clock_ring_root``) stands at (2253.5, 2157.0) um
 tree, far from its pin at the north-west corner, so the ``ring_clk`` port drives 0.57 pF with a
 2.41 ns slew. Run 26's tree on the old die had it at (1766.4, 1395.4) um, so this is not new with
 the die. Its cause was not traced.
+
+Run 43 places the top on the new die at a density of 0.5, the partition's starting utilization,
+and takes it through the global-route stage and the same two-iteration probe (scratch, 8 threads).
+It was still running when this record was written, and its figures are not part of this record.
