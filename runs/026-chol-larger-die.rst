@@ -91,5 +91,18 @@ tree, far from its pin at the north-west corner, so the ``ring_clk`` port drives
 the die. Its cause was not traced.
 
 Run 43 places the top on the new die at a density of 0.5, the partition's starting utilization,
-and takes it through the global-route stage and the same two-iteration probe (scratch, 8 threads).
-It was still running when this record was written, and its figures are not part of this record.
+in place of 0.6, and takes it through the clock tree and the global-route stage (scratch, 8
+threads):
+
+=============================================== ====================== ======================
+figure (new die)                                density 0.6 (run 40)   density 0.5 (run 43)
+=============================================== ====================== ======================
+worst setup at placement, ideal clocks          -1.468 ns, TNS -551.9  -1.119 ns, TNS -60.7
+top registers and SRAMs after the tree, ss      5.197 to 6.269 ns      5.020 to 6.078 ns
+global-route stage, usage and overflow          25.12%, 0              22.65%, 0
+setup after the stage's last repair             -2.440 ns              -1.641 ns
+hold after the stage's last repair              +0.017 ns              +0.022 ns
+=============================================== ====================== ======================
+
+The lower density is better on every figure up to global route. Its two-iteration detailed-route
+probe was still running when this record was written, and its figures are not part of this record.

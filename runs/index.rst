@@ -53,6 +53,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 40  chol         scratch    global route  -2.440    --         +0.017 0        --      3.80 mm2 / --          026
 41  chol         scratch    global route  --        --         --     56,261   --      3.67 mm2 / --          026
 42  mac_quad     scratch    sign-off      -0.108    -0.108     +0.072 0        0       206,608 um2 / 26,856   027
+43  chol         scratch    global route  -1.641    --         +0.022 0        --      3.77 mm2 / --          026
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
