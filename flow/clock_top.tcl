@@ -69,8 +69,106 @@ foreach inst [$block getInsts] {
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {($upper_row_bottom + $lower_row_top) / 2.0}]
 
-# Sinks by kind
+# Clock gate cloning: a gate with more registers than clock_gate_clone_size, or with registers
+# spread over more than clock_gate_clone_span um (half the perimeter of their box), is split into
+# copies with the same inputs, one for each group of registers that bisection by location gives,
+# each placed at its group's centre. The write-back gates hold 128 registers spread along the SRAM band,
+# and the trees below them arrived 0.6 to 0.8 ns after the register tree (run 43), so that the
+# latest register was 6.078 ns from the pin against the 6.0 ns limit. A copy drives its group
+# straight and is clocked from the register tree like a register. By count alone, a gate of 16
+# factor registers spread across the diagonal unit drove them at 1.51 ns of slew against 1.5 ns.
 set clock_net [[$block findBTerm core_clk] getNet]
+
+proc bisect_sinks {sinks size span} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  set located {}
+  foreach iterm $sinks {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend located [list $iterm $x $y]
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $span_x + $span_y <= $span} {
+    return [list $sinks]
+  }
+  set index [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lmap entry [lsort -real -index $index $located] {lindex $entry 0}]
+  # Halves in multiples of the group size where the count allows, so that groups stay full
+  set groups [expr {int(ceil([llength $sinks] / double($size)))}]
+  set half [expr {int($groups / 2) * $size}]
+  if {$half == 0 || $half >= [llength $sinks]} {
+    set half [expr {[llength $sinks] / 2}]
+  }
+  concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect_sinks [lrange $sorted $half end] $size $span]
+}
+
+proc centre_of {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+}
+
+set clone_count 0
+set cloned_gates 0
+if {[info exists clock_gate_clone_size]} {
+  set gates {}
+  foreach iterm [$clock_net getITerms] {
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups [bisect_sinks [clock_sinks $gated] $clock_gate_clone_size $clock_gate_clone_span]
+    if {[llength $groups] < 2} continue
+    incr cloned_gates
+    set master [$gate getMaster]
+    set name [$gate getName]
+    set number 0
+    foreach group $groups {
+      lassign [centre_of $group] x y
+      if {$number == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master ${name}_clone$number]
+        foreach iterm [$gate getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        set net [odb::dbNet_create $block ${name}_clone${number}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clone_count
+      }
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr number
+    }
+  }
+  global_connect
+  # The nets made here are new to the parasitics estimate, which insert_buffer then refuses
+  estimate_parasitics -placement
+  puts "clock gates: $cloned_gates gates over $clock_gate_clone_size registers or $clock_gate_clone_span um, $clone_count copies added"
+}
+
+# Sinks by kind
 set partition_pins {}
 set partition_instances {}
 set sram_pins {}
@@ -434,6 +532,37 @@ proc clock_top_after_tree {} {
       set register_mean [expr {$register_mean + [clock_latency clock_tree_root/A] - [clock_latency clock_balance_$round/A]}]
     }
   }
+
+  # The tree builder moves the ring clock's root buffer to the root of the tree that it builds
+  # below it, beside the ring registers: 2.2 mm from the pin on run 43's placement, so that the pin
+  # drove 0.67 ns of slew against the 0.35 ns clock limit. The buffer goes back beside the pin, and
+  # a trunk of buffers every clock_trunk_step runs south along the west corridor and east along
+  # the middle channel to the tree's root.
+  set ring_root [$block findInst clock_ring_root]
+  set ring_net [[$ring_root findITerm X] getNet]
+  set ring_loads [clock_sinks $ring_net]
+  if {[llength $ring_loads] != 1} {
+    error "clock_ring_root drives [llength $ring_loads] pins, where the tree builder leaves one root"
+  }
+  lassign [iterm_location [lindex $ring_loads 0]] target_x target_y
+  $ring_root setLocation [expr {round($::ring_x * $::dbu)}] [expr {round($::ring_y * $::dbu)}]
+  set waypoints {}
+  set step $::clock_trunk_step
+  for {set y [expr {$::ring_y - $step}]} {$y > $target_y + $step / 2.0} {set y [expr {$y - $step}]} {
+    lappend waypoints [list $::ring_x $y]
+  }
+  lappend waypoints [list $::ring_x $target_y]
+  for {set x [expr {$::ring_x + $step}]} {$x < $target_x - $step / 2.0} {set x [expr {$x + $step}]} {
+    lappend waypoints [list $x $target_y]
+  }
+  set net $ring_net
+  set stage 0
+  foreach point $waypoints {
+    set net [clock_buffer clock_ring_trunk_$stage $net $ring_loads {*}$point]
+    incr stage
+  }
+  puts [format "ring clock: root beside its pin at (%.1f, %.1f), %d trunk buffers to (%.1f, %.1f)" \
+    $::ring_x $::ring_y $stage $target_x $target_y]
 
   # The new cells are legalized before repair, so that hold is repaired on their final places
   detailed_placement

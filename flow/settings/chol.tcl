@@ -73,7 +73,12 @@ set scan_domains {core_clk {8 9 10} ring_clk {11}}
 set scan_partitions {u_quad_nw {0 1} u_quad_ne {2 3} u_quad_sw {4 5} u_quad_se {6 7}}
 
 # Placement
-set place_density 0.6
+# At 0.6 the first detailed-route iterations on this die left 96,184 and then 75,686 violations,
+# 72% of them met1 shorts and spacing spread over every area that holds cells (run 40). At 0.5
+# placement gave -1.119 ns in place of -1.468 ns, the global-route stage -1.641 ns in place of
+# -2.440 ns with no gcell over (run 43), and the detailed route fell from 115,822 violations at the
+# first iteration to 1,291 at the tenth (run 43's probe).
+set place_density 0.5
 
 # A placement region at this level stops global placement (GPL-0305): the placer counts about
 # 3.4 mm2 of fixed cells against the region, whose area is 0.44 mm2, and diverges.
@@ -110,6 +115,10 @@ set clock_trunk_step 1000
 set clock_arm_offset 40
 set clock_balance_tolerance 0.15
 set clock_gate_direct_sinks 16
+# Gates over this many registers, or with registers spread over more than this half perimeter in
+# um, are copied, one copy for each group of registers nearby
+set clock_gate_clone_size 16
+set clock_gate_clone_span 400
 
 # After the tree a gate whose registers arrive clock_gate_hoist after the register tree's mean
 # takes its clock from the input of its leaf buffer. Then every gate's tree and every leaf group
