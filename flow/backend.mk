@@ -32,7 +32,7 @@ eco: detail_route
 	$(STAGE) $(BUILD_DIR)/routed_ff_n40C_1v95.spef $(BUILD_DIR)/routed.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/extract.tcl
 	$(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_ss_100C_1v60.spef \
-	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/reroute.tcl $(BACKEND) \
+	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
 
 # Database, DEF, netlist and SPEF; the GDS from the DEF with the platform's layer table, whose LEF

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 set repair_corners {ss_100C_1v60 ff_n40C_1v95}
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/eco_guides.tcl
 load_stage routed
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set reports $build/reports
@@ -33,7 +34,6 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $misses == 0 && $drc_c
 # Places and connections before the repair, to find the nets that it touches
 reroute_snapshot
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 
@@ -83,11 +83,15 @@ foreach inst $locked {
 }
 
 # Wires of every net whose pins changed or moved are routed again, and those of the route's
-# violations as well. The route keeps every net's guides. With guides on the changed nets only,
-# the router ripped up 1,857 fixed nets around the 117 changed ones and left them without wires
-# (run 32), as the antenna rounds had done in run 30.
-reroute_touched $drc_nets
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# violations as well. A fresh session's incremental global route gave every net new guides, and
+# the detailed route then routed the whole partition again: run 39's ECO began at 26,491
+# violations and still had 324 after seventeen iterations. So no global route runs here: every net
+# keeps the guides that the database holds, and the touched nets get more where their pins left
+# them (flow/eco_guides.tcl). The first iteration then left 872 violations after 25 s, and the
+# eighth none (run 46).
+set touched [reroute_touched $drc_nets]
+set added [eco_guides $touched]
+puts "eco: $added guides added for [dict size $touched] touched nets"
 
 set eco_iterations [expr {[info exists eco_route_iterations] ? $eco_route_iterations : $route_iterations}]
 set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1]
