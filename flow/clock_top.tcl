@@ -38,14 +38,16 @@ proc clock_buffer {name net loads x y {cell ""}} {
   set inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]
 
-  # insert_buffer appends a number to both names, which the later steps do not want
+  # insert_buffer appends a number to both names, which the later steps do not want. The net takes
+  # a suffix, since a Verilog module gives instances and nets one name space: with both named
+  # alike, Yosys refused the top's final netlist (run 47).
   set buffer [$::block findInst [get_full_name $inserted]]
   if {$buffer eq "NULL"} {
     error "insert_buffer made no instance $name"
   }
   $buffer rename $name
   set output [[$buffer findITerm X] getNet]
-  $output rename $name
+  $output rename ${name}_net
   return $output
 }
 
