@@ -54,6 +54,12 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 41  chol         scratch    global route  --        --         --     56,261   --      3.67 mm2 / --          026
 42  mac_quad     scratch    sign-off      -0.108    -0.108     +0.072 0        0       206,608 um2 / 26,856   027
 43  chol         scratch    global route  -1.641    --         +0.022 0        --      3.77 mm2 / --          026
+43  chol         scratch    detail route  --        --         --     --       0       -- / --                029
+44  mac_quad     trial      ECO           --        --         --     --       75      -- / --                028
+45  chol         scratch    clock tree    -0.954    -28.2      +0.048 --       --      3.78 mm2 / --          029
+46  mac_quad     9c5b267    ECO           --        --         --     --       0       -- / --                028
+47  chol         scratch    sign-off      -4.203    -2120      -0.032 --       0       3.81 mm2 / 74,049      029
+48  mac_quad     9c5b267    sign-off      +0.213    0          +0.072 --       0       206,688 um2 / 26,858   028
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -38,3 +38,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and chain stitching are added after synthesis, in the floorplan and global placement stages"
+
+# The size alone ends a load, and a load_tlast that does not match it is ignored (interface
+# specification, Streams), so synthesis removes the port's only reader.
+[[allow]]
+what = "unread_input"
+names = ["load_tlast"]
+reason = "the interface specification has the size alone end a load and ignore load_tlast, which the design therefore never reads"
