@@ -34,7 +34,10 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $misses == 0 && $drc_c
 # Places and connections before the repair, to find the nets that it touches
 reroute_snapshot
 
-repair_design
+# With no margin the repair met the limits on the extracted wires, and the sign-off of its result
+# still found 19 slew pins over at ss (worst 1.564 ns against 1.498 ns, on a net with three antenna
+# diodes) and 2 capacitance pins (run 48), since the route moves wires beside the repaired nets
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 
 # Cells within route_spread um of a route violation (5 um unless the settings say otherwise) get a

@@ -2,7 +2,8 @@
 
 # Guides for the touched nets of an ECO, which keep the guides that the database holds. A pin whose
 # gcell lies outside them gets guides on every signal layer from its gcell to the nearest of them,
-# and a net without guides gets them over its pins' bounding box. Every pin gets li1 in its gcell.
+# and a net without guides, or whose pins changed, gets them over its pins' bounding box. Every
+# pin gets li1 in its gcell, in place of the stored li1 guides.
 # Guides over the whole bounding box of every touched net left 75 violations after seven
 # iterations, among the nets beside long touched nets, and the eighth had not ended after 45
 # minutes (run 44).
@@ -39,10 +40,31 @@ proc eco_guides {nets} {
       lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
     }
     if {[llength $pins] < 2} continue
+    # The stored guides on the routing layers stay; li1 guides go, since a moved pin leaves its old
+    # gcell's li1 guide connected to nothing. Each pin gets its gcell on every layer. A net whose
+    # pins changed, such as one that a new buffer split, loses them all: the stored guides still
+    # reached the loads that it gave away, which the router refused (DRT-0218, run 50).
     set stored {}
+    set kept {}
+    set same_pins [expr {[dict exists $::reroute_wiring $name]
+      && [dict get $::reroute_wiring $name] eq [reroute_connections $net]}]
+    if {!$same_pins} {
+      $net clearGuides
+    }
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      lappend stored [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$guide getLayer] eq $li1} continue
+      lappend stored $coordinates
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] $coordinates [$guide isConnectedToTerm]]
+    }
+    if {[llength $kept]} {
+      $net clearGuides
+      foreach entry $kept {
+        lassign $entry layer via_layer coordinates term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$coordinates] 0]
+        $guide setIsConnectedToTerm $term
+      }
     }
     set boxes {}
     if {![llength $stored]} {
@@ -61,19 +83,29 @@ proc eco_guides {nets} {
         lassign $cell cx0 cy0 cx1 cy1
         set best ""
         set best_gap 1e18
+        set inside 0
         foreach box $stored {
           lassign $box bx0 by0 bx1 by1
+          if {$bx0 < $cx1 && $cx0 < $bx1 && $by0 < $cy1 && $cy0 < $by1} {
+            set inside 1
+            break
+          }
           set gap [expr {max(0, max($bx0 - $cx1, $cx0 - $bx1)) + max(0, max($by0 - $cy1, $cy0 - $by1))}]
           if {$gap < $best_gap} {
             set best_gap $gap
             set best $box
           }
         }
-        if {$best_gap == 0} continue
-        # From the pin's gcell to the nearest point of that guide
+        # A pin reaches a stored guide through the layers between, which need not be there in its
+        # gcell: a pin moved into the next gcell under a met3 guide had only met1 beside it (run 50)
+        if {$inside} {
+          lappend boxes $cell
+          continue
+        }
+        # From the pin's gcell to the nearest point inside that guide, so that the two overlap
         lassign $best bx0 by0 bx1 by1
-        set nx [expr {min(max(($cx0 + $cx1) / 2, $bx0), $bx1)}]
-        set ny [expr {min(max(($cy0 + $cy1) / 2, $by0), $by1)}]
+        set nx [expr {min(max(($cx0 + $cx1) / 2, $bx0 + 1), $bx1 - 1)}]
+        set ny [expr {min(max(($cy0 + $cy1) / 2, $by0 + 1), $by1 - 1)}]
         lappend boxes [eco_gcell_box $xs $ys [expr {min($cx0, $nx)}] [expr {min($cy0, $ny)}] \
           [expr {max($cx1, $nx)}] [expr {max($cy1, $ny)}]]
       }

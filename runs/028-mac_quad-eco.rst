@@ -103,3 +103,55 @@ equiv, gatesim, ir, power and mutants pass. The electrical misses are new nets: 
 met the limits with no margin on run 39's extracted wires, and its route moved the wires beside the
 repaired nets. Three of the slew pins are antenna diodes on the net of ``_27518_``. The record
 check wrote runs/signoff.csv for the first time.
+
+Run 50: the ECO with a margin, and guides for changed nets
+----------------------------------------------------------
+
+flow/eco.tcl now repairs with ``repair_design -slew_margin 10 -cap_margin 10``. On run 39's
+extracted wires that finds 73 slew and 14 capacitance misses, resizes 66 cells and inserts 15
+buffers in 28 nets; 274 nets are touched. Its first start stopped before the route:
+
+.. code-block:: text
+
+   [ERROR DRT-0218] Guide is not connected to design for net _12422_
+
+A new buffer had split ``_12422_``, which kept its driver and the buffer's input, while its stored
+guides still ran to the loads that it gave away. The second start stopped on other nets
+(``_09930_``): a resized driver's pin had moved into the next gcell, under a stored met3 guide,
+where no met1 or met2 guide joined it. flow/eco_guides.tcl now clears the guides of every net
+whose pins changed and gives it its pins' bounding box, drops the stored li1 guides, and gives
+each pin its own gcell on every layer besides li1 (10,244 guides for the 274 nets). The third
+start ran at 8 threads:
+
+- route: 4,437 violations after the first iteration, 563 after the fourth, 87 after the ninth,
+  then a tenth of 19 minutes on one worker (61), and 0 after the fifteenth;
+- one antenna round, 6 nets and 9 diodes, routed again from 1,247 to 0 in fifteen iterations;
+- 0 route, antenna and open-net violations; the stage took 3,987 s.
+
+The finish stage gave 26,880 cells without taps and filler, 207,057 um2, 56.7% of the core.
+
+Sign-off of run 50 (run 51)
+---------------------------
+
+``signoff run signoff/mac_quad.toml -j 10 --record`` on the main build's final database:
+
+.. code-block:: text
+
+   OPEN  electrical   5 of 13 items passed, 67 s
+           fail slew/func/ss_100C_1v60: 15 pins over; worst ANTENNA_470/DIODE 2.739 ns (at most 1.5), ANTENNA_714/DIODE 2.739 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst wire5009/X 150.4 fF (at most 81.49), wire5011/X 125.1 fF (at most 81.49)
+           fail slew/func/tt_025C_1v80: 7 pins over; worst _27293_/A 1.58 ns (at most 1.5), ANTENNA_470/DIODE 1.58 ns (at most 1.5)
+           fail capacitance/func/tt_025C_1v80: 1 pins over; worst wire5009/X 137.5 fF (at most 130)
+   PASS  slack        30 of 30 items passed, 69 s
+   PASS  drc          3 of 3 items passed, 440 s
+   SIGNOFF OPEN mac_quad (not signed off): 26 passed; open: electrical; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Setup +0.167 ns at ss, hold +0.072 ns at ff, 24.67 mW. The project's scan shift passes through
+both chains (1,387 and 1,388 flops) on the final netlist.
+
+The margin did not mend the electrical check; it moved it. All 15 slew pins and 3 capacitance
+pins sit on the nets of three buffers that the repair inserted (wire5009, wire5011, wire5012),
+whose cell allows 81.5 fF, and on the antenna diodes that the antenna round then put on the same
+nets (ANTENNA_468, 470 and 712 to 715). Without the margin (run 48) the worst slew was 1.564 ns;
+with it, 2.739 ns. What the next ECO needs, read from these lines: a repair after the antenna
+round, or no buffer of that size in the ECO's repair. Not tried in this record.
