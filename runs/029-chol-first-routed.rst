@@ -141,3 +141,26 @@ What it shows, read from these lines and not traced further in this run:
   checked against the design; the reset synchronizers and the ring's core_ready synchronizer are
   among them, and the tool could not name the scheme of the ring's setup and status words.
 - The antenna misses follow from the probe, which ran no antenna rounds.
+- Later in the same run, rtl failed: 1,676 of 9,213 registers' next states differ from the RTL,
+  and 143 RTL registers have no partner. The scratch's netlist was synthesized for run 43 from an
+  earlier RTL than the be94021 checkout that the sign-off read; the main build synthesized the top
+  again from the current RTL (run 49). ir and mutants passed.
+
+The main build of the top to global route (run 49, 8 threads)
+--------------------------------------------------------------
+
+``make global_route LEVEL=chol`` at aefa2e2, on the partition's views of run 46's database,
+synthesized the top again from the current RTL and ran every stage to global route (placement
+777 s, clock tree 613 s, global route 1,292 s):
+
+- clock tree: 815 copies of 112 clock gates, the ring clock's root beside its pin with 2 trunk
+  buffers, the top's registers padded from 5.454 to 5.703 ns to meet the partitions' registers at
+  about 5.824 ns; the top's sinks at 4.989 to 5.945 ns at ss (skew 0.956 ns); after repair -0.502 ns
+  (TNS -4.9 ns) at ss and +0.050 ns at ff, with no slew, capacitance or fanout pin over.
+- global route: no gcell over, 23.73% of the capacity in use, 8,293,192 um of wire; -1.569 ns (TNS
+  -535.6 ns) at ss after the stage's last repair, hold +0.047 ns at ff; the sinks at 4.647 to
+  5.551 ns on the global route's parasitics (skew 0.904 ns). The stage's antenna repair inserted
+  jumpers and diodes in five rounds (8,322 diodes in the first). Design area 3,796,971 um2.
+
+The partition's views changed under it with run 50, so its floorplan stage and everything after
+are stale, and the top was not detail-routed in the main build at this stop.

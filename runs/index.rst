@@ -60,6 +60,9 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 46  mac_quad     9c5b267    ECO           --        --         --     --       0       -- / --                028
 47  chol         scratch    sign-off      -4.203    -2120      -0.032 --       0       3.81 mm2 / 74,049      029
 48  mac_quad     9c5b267    sign-off      +0.213    0          +0.072 --       0       206,688 um2 / 26,858   028
+49  chol         aefa2e2    global route  -1.569    -535.6     +0.047 0        --      3.80 mm2 / --          029
+50  mac_quad     a753965    ECO           --        --         --     --       0       207,057 um2 / 26,880   028
+51  mac_quad     a753965    sign-off      +0.167    0          +0.072 --       0       207,057 um2 / 26,880   028
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -7,6 +7,11 @@ the lower factor. The top level `chol` holds four 512x32 and two 256x32 SRAMs, t
 the sequencer, the operand and write-back paths, the streams and the register ring. The 8x4
 multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
+![chol routed](doc/images/chol_routed.png)
+
+The top routed on the 3298.2 x 2638.4 um die at a placement density of 0.5 (run 43's route, taken
+through the finish stage in a scratch checkout as run 47, on earlier views of the partition).
+
 ![chol placed](doc/images/chol_placed.png)
 
 The top placed on the 2925.6 x 2339.2 um outline (run 22, a trial on earlier partition views).
@@ -18,29 +23,33 @@ The partition placed with its four row regions reaching down to a 20 um band alo
 
 ![mac_quad routed](doc/images/mac_quad_routed.png)
 
-The partition routed, as the main build's detailed route left it before the ECO stage (run 39,
-finished in a scratch checkout and signed off as run 42).
+The partition routed, from the main build's final database after its ECO (run 50, signed off as
+run 51).
 
-**Status: not signed off.** Both levels are placed at full size and have their clock trees. The
-partition is detail-routed in the main build with no route, antenna or open-net violation (run 39).
-Its sign-off on that routed database, taken through the finish stage in a scratch checkout (run 42),
-passes every check but slack, electrical and the record check, which only a main-build run can
-satisfy. Setup misses by 0.108 ns at one endpoint, and 87 pins break the slew limit at ss on a few
-nets whose extracted load is above what the global route predicted. The ECO stage that should mend
-them routes the whole partition again when it runs in a new OpenROAD session, so the partition has
-no final database of the main build yet.
+**Status: not signed off.** The partition has a final database, GDS and views of the main build
+(run 50). Its sign-off (run 51) ends in SIGNOFF OPEN: every check passes but electrical, which is
+open on its pending row. Setup is met by 0.167 ns at ss and hold by 0.072 ns at ff, and drc, lvs,
+antenna, routing, equiv, gatesim, ir and mutants pass. 15 pins break the slew limit and 3 the
+capacitance limit at ss, on nets where the ECO's repair put small buffers and its antenna round
+then added diodes. The ECO stage now keeps every net's stored guides and reroutes around the
+changed cells only: 15 minutes for 56 nets (run 46) and 66 minutes for 274 (run 50), where a new
+incremental global route had routed the whole partition again for hours.
 
-The top moved to a 3298.2 x 2638.4 um die with an 826.4 um middle channel (bea4eb1). On the old die
-its detailed route failed evenly along the channel, and a global route with met1 held back to its
-real capacity left 56,261 gcells over (run 41); on the new die the same probe leaves 403, and the
-flow's global-route stage ends with no gcell over (run 40). Its detailed route still does not
-converge there (96,184 violations at the first iteration and 75,686 at the second, in a scratch
-probe), and the larger die adds 0.8 ns to the top's clock tree, whose latest register now arrives at
-6.269 ns against the 6.0 ns limit. The diagonal unit, about 34,000 of the top's 53,780 cells against
-6,000 planned, is the main source of the channel's wire and of the top's worst setup paths. One
-`make signoff` from a clean checkout (run 14) reached `signoff run` at both levels, where every
-check that needs a layout failed on the missing files. Every open item is listed in
-`signoff/pending` and in the table below.
+The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5:
+115,822 violations at the first iteration and none after the thirtieth, in about 2 h 30 min at 7
+threads (run 43, scratch). Its first routed sign-off (run 47, scratch, no antenna round and no ECO)
+reached every check: equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by
+4.203 ns at 2,335 endpoints, led by the diagonal unit, hold by 0.032 ns at ff at 2 endpoints, 579
+nets break the antenna rule, 2,794 pins the slew limit at ss, the clock pins' slew at tt reaches 963
+ps against 150 ps, and 47 clock-domain crossings have no entry yet. Its lvs found the partition's
+pins misplaced, because the scratch took the partition's views and GDS from two different
+databases. Copying clock gates by location brought the top's latest clock sink from 6.078 to 5.945
+ns after the main build's clock tree (run 49), within the 6.0 ns limit on placement parasitics; the
+skew stays at 0.956 ns against 0.7 ns. The main build of the top reached its global-route stage at
+this stop. The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the
+main source of the channel's wire and of the top's worst setup paths. One `make signoff` from a
+clean checkout (run 14) reached `signoff run` at both levels, where every check that needs a layout
+failed on the missing files. Every open item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -50,12 +59,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | -0.108 ns at one endpoint in the sign-off of run 39's routed database before its ECO (run 42); -2.396 ns at 161 endpoints on run 32's route (run 35), before the repair on the last whole route | 54e9655 and bea4eb1, runs 39 and 42 | open |
-| core clock, chol | 12.0 ns at ss with OCV | on global-route parasitics -2.440 ns after the stage's last repair, without setup repair, on the 3298.2 x 2638.4 um die (run 40); -2.463 ns and TNS -845.9 ns at 1,288 endpoints in 115 register groups on the old die (runs 31 and 33), led by the diagonal unit | scratch, runs 31, 33 and 40 | open |
-| hold | met at ff | mac_quad +0.072 ns at ff in the sign-off of run 39's routed database (run 42); chol +0.017 ns on global-route parasitics after hold repair on the new die (run 40) | runs 40 and 42 | met for the partition, open for the top |
-| insertion delay | at most 6.0 ns from the corner pin | top's registers and SRAMs 5.197 to 6.269 ns at ss on the new die (run 40), 4.463 to 5.418 ns on the old one (run 26); partition port registers at a mean of 1.958 ns inside the partition (run 42) | scratch, runs 26, 40 and 42 | open for the top, estimate |
-| clock skew | within 0.7 ns across the core domain | 1.073 ns across the top's registers and SRAMs at ss on the new die (run 40), 0.955 ns on the old one (run 26); 0.232 ns inside the partition by the sign-off's figure (run 42) | scratch, runs 26, 40 and 42 | open, estimate |
-| global route | no overflow | mac_quad: 0 (run 37); chol: 0 with the top's adjustments on the new die (25.12% in use, run 40), and 403 gcells over with met1 held back at 0.55, where the old die left 56,261 (runs 40 and 41) | 54e9655 and bea4eb1, runs 37, 40 and 41 | met for the partition; the top's detailed route does not yet converge |
+| core clock, mac_quad | 12.0 ns at ss with OCV | +0.167 ns at ss in the sign-off of the main build's final database (run 51), +0.213 ns after the ECO without a margin (run 48); -0.108 ns before the ECO (run 42) | 9c5b267 and a753965, runs 48 and 51 | met |
+| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); -0.502 ns (TNS -4.9 ns) after the main build's clock-tree stage with copied clock gates, on placement parasitics (run 49) | scratch and aefa2e2, runs 47 and 49 | open |
+| hold | met at ff | mac_quad +0.072 ns at ff in the sign-off of the main build's final database (run 51); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 51 | met for the partition, open for the top |
+| insertion delay | at most 6.0 ns from the corner pin | top's registers and SRAMs 4.989 to 5.945 ns at ss after the main build's clock tree with copied clock gates (run 49), 5.020 to 6.078 ns before the copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | aefa2e2, runs 43 and 49 | met on placement parasitics, not yet on a routed top; estimate |
+| clock skew | within 0.7 ns across the core domain | 0.956 ns across the top's registers and SRAMs at ss after the main build's clock tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | aefa2e2, runs 42, 43 and 49 | open, estimate |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after the ECO (runs 46 and 50); chol: 0 overflow on the new die (runs 40 and 43), and 0 route violations after 30 iterations at a density of 0.5 (run 43, scratch, about 2 h 30 min at 7 threads) | 54e9655 and 59e8683, runs 37, 43 and 50 | met for the partition; the top's main build had reached global route at this stop |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 12.5% of the core beside the macros on the new die | bea4eb1, run 40 | open: the range was never derived for the top |
@@ -64,15 +73,15 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | a293a8f, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
 | trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | a293a8f, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
 | cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 53,780 | ebfc1a2, run 26 | open: the diagonal unit |
-| cells, 4 x partition + top | about 87,000 placed | about 173,000 (about 26,700 per partition, 66,582 top) | runs 6 and 9 | open |
+| cells, 4 x partition + top | about 87,000 placed | about 181,600: 26,880 per partition without taps and filler (run 50) and 74,049 in the top's routed scratch database (run 47) | a753965, runs 47 and 50 | open |
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only) | ebfc1a2 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | ebfc1a2, `signoff run` coverage and mutants only | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20 | ebfc1a2, `signoff run` coverage and mutants only | met |
-| scan chains | shift through every chain | mac_quad 2 of 2 pass on the netlist of run 39's routed database after the finish stage (own script, 1,387 and 1,388 flops) | bea4eb1, run 42 | met for the partition |
+| scan chains | shift through every chain | mac_quad 2 of 2 pass on the netlist of the main build's final database (own script, 1,387 and 1,388 flops, run 51) | run 51 | met for the partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
-| static IR drop | 3% per rail, 1.5% per level | mac_quad 0.0076% (0.137 mV) from its met4 pins as ideal supplies (sign-off ir) | bea4eb1, run 42 | met for the partition alone; the top not run |
-| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on run 39's routed database (run 42; density not checked); slew breaks the limit at 87 pins and capacitance at 14 (electrical) | bea4eb1, run 42 | met for the partition's routed database; the top not routed |
+| static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir on the main build's final database (run 51), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on the main build's final database (run 51); slew breaks the limit at 15 pins and capacitance at 3 (electrical); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc had not finished at this stop | a753965, runs 47 and 51 | met for the partition; open for the top |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
