@@ -145,6 +145,13 @@ What it shows, read from these lines and not traced further in this run:
   and 143 RTL registers have no partner. The scratch's netlist was synthesized for run 43 from an
   earlier RTL than the be94021 checkout that the sign-off read; the main build synthesized the top
   again from the current RTL (run 49). ir and mutants passed.
+- drc passed after 3,028 s, with the SRAMs and the partition as black boxes and density not
+  checked. levels failed because run 42's sign-off of the partition, which the scratch named, had
+  failed, and record because a scratch run does not record. The run's last line:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL chol (not signed off): 18 passed; failed: rtl, structure, crossings, antenna, lvs, clocks, electrical, levels, record; open: size, slack,
 
 The main build of the top to global route (run 49, 8 threads)
 --------------------------------------------------------------
@@ -164,3 +171,9 @@ synthesized the top again from the current RTL and ran every stage to global rou
 
 The partition's views changed under it with run 50, so its floorplan stage and everything after
 are stale, and the top was not detail-routed in the main build at this stop.
+
+After run 50 changed the partition's views, ``make global_route LEVEL=chol`` (run 52) found the
+top's stages up to placement up to date (the slow view and the abstract, their inputs, had not
+changed) and ran the clock tree again on the new fast view: the same 815 copies and 4.989 to
+5.945 ns at ss, with the partitions' registers at about 5.825 ns. Its global route was running at
+this stop.

@@ -38,7 +38,7 @@ incremental global route had routed the whole partition again for hours.
 The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5:
 115,822 violations at the first iteration and none after the thirtieth, in about 2 h 30 min at 7
 threads (run 43, scratch). Its first routed sign-off (run 47, scratch, no antenna round and no ECO)
-reached every check: equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by
+reached every check: drc, equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by
 4.203 ns at 2,335 endpoints, led by the diagonal unit, hold by 0.032 ns at ff at 2 endpoints, 579
 nets break the antenna rule, 2,794 pins the slew limit at ss, the clock pins' slew at tt reaches 963
 ps against 150 ps, and 47 clock-domain crossings have no entry yet. Its lvs found the partition's
@@ -81,7 +81,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir on the main build's final database (run 51), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
-| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on the main build's final database (run 51); slew breaks the limit at 15 pins and capacitance at 3 (electrical); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc had not finished at this stop | a753965, runs 47 and 51 | met for the partition; open for the top |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on the main build's final database (run 51); slew breaks the limit at 15 pins and capacitance at 3 (electrical); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked | a753965, runs 47 and 51 | met for the partition; open for the top |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
