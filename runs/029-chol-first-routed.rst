@@ -175,5 +175,7 @@ are stale, and the top was not detail-routed in the main build at this stop.
 After run 50 changed the partition's views, ``make global_route LEVEL=chol`` (run 52) found the
 top's stages up to placement up to date (the slow view and the abstract, their inputs, had not
 changed) and ran the clock tree again on the new fast view: the same 815 copies and 4.989 to
-5.945 ns at ss, with the partitions' registers at about 5.825 ns. Its global route was running at
-this stop.
+5.945 ns at ss, with the partitions' registers at about 5.825 ns. Its global route gave the same
+figures as run 49: no gcell over, 23.73% in use, -1.569 ns (TNS -535.6 ns) at ss and +0.047 ns at
+ff, design area 3,796,971 um2. The main build's top now stands at global route on the partition's
+final views, and its detailed route is the next stage.

@@ -63,6 +63,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 49  chol         aefa2e2    global route  -1.569    -535.6     +0.047 0        --      3.80 mm2 / --          029
 50  mac_quad     a753965    ECO           --        --         --     --       0       207,057 um2 / 26,880   028
 51  mac_quad     a753965    sign-off      +0.167    0          +0.072 --       0       207,057 um2 / 26,880   028
+52  chol         a753965    global route  -1.569    -535.6     +0.047 0        --      3.80 mm2 / --          029
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

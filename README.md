@@ -45,8 +45,8 @@ ps against 150 ps, and 47 clock-domain crossings have no entry yet. Its lvs foun
 pins misplaced, because the scratch took the partition's views and GDS from two different
 databases. Copying clock gates by location brought the top's latest clock sink from 6.078 to 5.945
 ns after the main build's clock tree (run 49), within the 6.0 ns limit on placement parasitics; the
-skew stays at 0.956 ns against 0.7 ns. The main build of the top reached its global-route stage at
-this stop. The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the
+skew stays at 0.956 ns against 0.7 ns. The main build of the top stands at its global-route stage on
+the partition's final views (run 52). The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the
 main source of the channel's wire and of the top's worst setup paths. One `make signoff` from a
 clean checkout (run 14) reached `signoff run` at both levels, where every check that needs a layout
 failed on the missing files. Every open item is listed in `signoff/pending` and in the table below.
