@@ -45,3 +45,37 @@ reason = "scan replacement and chain stitching are added after synthesis, in the
 what = "unread_input"
 names = ["load_tlast"]
 reason = "the interface specification has the size alone end a load and ignore load_tlast, which the design therefore never reads"
+
+# Clock-domain crossings between core_clk and ring_clk and from the two reset pins (interface
+# specification, Clocks and resets). Each level crosses through a two-flop sync_bit; each setup and
+# status word crosses as held data under a four-phase request and acknowledge.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-flop reset_sync of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_ring_reset.stages"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-flop reset_sync of ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_ready", "u_ring.applied_core", "u_ring.u_setup_rx.ack", "u_ring.u_setup_rx.receiver_ready", "u_ring.u_setup_tx.req", "u_ring.u_setup_tx.sender_ready", "u_ring.u_status_rx.ack", "u_ring.u_status_rx.receiver_ready", "u_ring.u_status_tx.req", "u_ring.u_status_tx.sender_ready"]
+reason = "single level signals, each a register output in its own domain, into a two-flop sync_bit: the core's ready and applied levels, and the request, acknowledge and ready levels of the setup and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_setup_tx.data"]
+to = ["u_ring.irq_clear", "u_ring.setup_gap", "u_ring.setup_irq_enable", "u_ring.setup_size"]
+reason = "the setup word is loaded before the request rises and held until the synchronised acknowledge; the core side takes it only in the cycle of valid, which follows from u_setup_rx.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_tx.data"]
+to = ["u_ring.busy_register", "u_ring.done_register", "u_ring.error_register", "u_ring.fail_column_register", "u_ring.update_gap_register"]
+reason = "the status word is loaded before the request rises and held until the synchronised acknowledge; the ring side takes it only in the cycle of valid, which follows from u_status_rx.u_req_sync"
