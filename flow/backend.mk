@@ -34,11 +34,16 @@ eco: detail_route
 	$(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_ss_100C_1v60.spef \
 	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
+	EXTRACT_STAGE=eco $(STAGE) $(BUILD_DIR)/eco_ff_n40C_1v95.spef $(BUILD_DIR)/eco.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \
+	  -- $(OPENROAD) flow/extract.tcl
+	ECO_ROUND=2 $(STAGE) $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_ss_100C_1v60.spef \
+	    $(BUILD_DIR)/eco_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(BACKEND) \
+	  -- $(OPENROAD) flow/eco.tcl
 
 # Database, DEF, netlist and SPEF; the GDS from the DEF with the platform's layer table, whose LEF
 # paths count from the DEF's folder; then the timing reports, one corner a session
 finish: eco
-	$(STAGE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco.odb flow/finish.tcl flow/reroute.tcl $(BACKEND) \
+	$(STAGE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco2.odb flow/finish.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/finish.tcl
 	$(STAGE) $(BUILD_DIR)/klayout.lyt $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS) \
 	  -- python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/reroute.tcl
-load_stage eco
+load_stage eco2
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -38,10 +38,12 @@ foreach spef_corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
   extract_corner $spef_corner $build/final_$spef_corner.spef 0
 }
 
-# The last detailed route is the ECO's when it rerouted
+# The last detailed route is that of the last ECO round that rerouted
 set drc_report $reports/route_drc.rpt
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_report $reports/eco_drc.rpt
+foreach eco_report {eco_drc eco2_drc} {
+  if {[file exists $reports/$eco_report.rpt]} {
+    set drc_report $reports/$eco_report.rpt
+  }
 }
 set report [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
