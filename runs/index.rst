@@ -64,6 +64,9 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 50  mac_quad     a753965    ECO           --        --         --     --       0       207,057 um2 / 26,880   028
 51  mac_quad     a753965    sign-off      +0.167    0          +0.072 --       0       207,057 um2 / 26,880   028
 52  chol         a753965    global route  -1.569    -535.6     +0.047 0        --      3.80 mm2 / --          029
+54  mac_quad     1cfffa6    ECO round 2   +0.166    0          +0.072 --       0       207,072 um2 / 26,883   030
+55  chol         9409c17    crossings     --        --         --     --       --      -- / --                030
+56  mac_quad     1cfffa6    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   030
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
