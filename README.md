@@ -23,17 +23,17 @@ The partition placed with its four row regions reaching down to a 20 um band alo
 
 ![mac_quad routed](doc/images/mac_quad_routed.png)
 
-The partition routed, from the main build's final database after its ECO (run 50, signed off as
-run 51).
+The partition routed, after its second ECO round (run 54, scratch checkout of commit 1cfffa6,
+signed off as run 56).
 
-**Status: not signed off.** The partition has a final database, GDS and views of the main build
-(run 50). Its sign-off (run 51) ends in SIGNOFF OPEN: every check passes but electrical, which is
-open on its pending row. Setup is met by 0.167 ns at ss and hold by 0.072 ns at ff, and drc, lvs,
-antenna, routing, equiv, gatesim, ir and mutants pass. 15 pins break the slew limit and 3 the
-capacitance limit at ss, on nets where the ECO's repair put small buffers and its antenna round
-then added diodes. The ECO stage now keeps every net's stored guides and reroutes around the
-changed cells only: 15 minutes for 56 nets (run 46) and 66 minutes for 274 (run 50), where a new
-incremental global route had routed the whole partition again for hours.
+**Status: the partition is signed off, the top is not.** The partition's sign-off passes: SIGNOFF
+PASS with the lock compared (run 56, on run 54's database in a scratch checkout of 1cfffa6).
+Setup is met by 0.166 ns at ss and hold by 0.072 ns at ff. The ECO now runs in two rounds with an
+extraction between them, and the second round repaired the slew and capacitance pins that the
+first round's antenna diodes had broken (15 and 3 at ss in run 51). The ECO stage keeps every
+net's stored guides and reroutes around the changed cells only. The main build's partition stays
+at run 50 (one round), on whose views the top's main build is being routed, and is stale against
+the current flow until it is built again.
 
 The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5:
 115,822 violations at the first iteration and none after the thirtieth, in about 2 h 30 min at 7
@@ -41,7 +41,8 @@ threads (run 43, scratch). Its first routed sign-off (run 47, scratch, no antenn
 reached every check: drc, equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by
 4.203 ns at 2,335 endpoints, led by the diagonal unit, hold by 0.032 ns at ff at 2 endpoints, 579
 nets break the antenna rule, 2,794 pins the slew limit at ss, the clock pins' slew at tt reaches 963
-ps against 150 ps, and 47 clock-domain crossings have no entry yet. Its lvs found the partition's
+ps against 150 ps, and 47 clock-domain crossings had no entry. With the entries now in signoff/chol.toml the crossings
+check passes (run 55). Its lvs found the partition's
 pins misplaced, because the scratch took the partition's views and GDS from two different
 databases. Copying clock gates by location brought the top's latest clock sink from 6.078 to 5.945
 ns after the main build's clock tree (run 49), within the 6.0 ns limit on placement parasitics; the
@@ -59,9 +60,9 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, mac_quad | 12.0 ns at ss with OCV | +0.167 ns at ss in the sign-off of the main build's final database (run 51), +0.213 ns after the ECO without a margin (run 48); -0.108 ns before the ECO (run 42) | 9c5b267 and a753965, runs 48 and 51 | met |
+| core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
 | core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); -0.502 ns (TNS -4.9 ns) after the main build's clock-tree stage with copied clock gates, on placement parasitics (run 49) | scratch and aefa2e2, runs 47 and 49 | open |
-| hold | met at ff | mac_quad +0.072 ns at ff in the sign-off of the main build's final database (run 51); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 51 | met for the partition, open for the top |
+| hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 56 | met for the partition, open for the top |
 | insertion delay | at most 6.0 ns from the corner pin | top's registers and SRAMs 4.989 to 5.945 ns at ss after the main build's clock tree with copied clock gates (run 49), 5.020 to 6.078 ns before the copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | aefa2e2, runs 43 and 49 | met on placement parasitics, not yet on a routed top; estimate |
 | clock skew | within 0.7 ns across the core domain | 0.956 ns across the top's registers and SRAMs at ss after the main build's clock tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | aefa2e2, runs 42, 43 and 49 | open, estimate |
 | global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after the ECO (runs 46 and 50); chol: 0 overflow on the new die (runs 40 and 43), and 0 route violations after 30 iterations at a density of 0.5 (run 43, scratch, about 2 h 30 min at 7 threads) | 54e9655 and 59e8683, runs 37, 43 and 50 | met for the partition; the top's main build had reached global route at this stop |
@@ -77,11 +78,11 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only) | ebfc1a2 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | ebfc1a2, `signoff run` coverage and mutants only | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20 | ebfc1a2, `signoff run` coverage and mutants only | met |
-| scan chains | shift through every chain | mac_quad 2 of 2 pass on the netlist of the main build's final database (own script, 1,387 and 1,388 flops, run 51) | run 51 | met for the partition |
+| scan chains | shift through every chain | mac_quad 2 of 2 pass on the final netlist after the second ECO round (own script, 1,387 and 1,388 flops, run 54) and on run 50's (run 51) | 1cfffa6, run 54 | met for the partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
-| static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir on the main build's final database (run 51), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
-| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing and antenna checks pass on the main build's final database (run 51); slew breaks the limit at 15 pins and capacitance at 3 (electrical); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked | a753965, runs 47 and 51 | met for the partition; open for the top |
+| static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir (runs 51 and 56), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked | 1cfffa6, runs 47 and 56 | met for the partition; open for the top |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
