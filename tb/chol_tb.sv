@@ -1016,6 +1016,14 @@ module chol_tb;
       run_case(k);
       check_outcome(k);
     end
+
+    // panel sums of 8 bits, and a widest sum whose bits 16 and 15 are equal in every sum
+    read_cases("tests/cases/readout.hex");
+    for (int k = 0; k < case_count; k++) begin
+      set_setup(case_size[k], 0, 3);
+      run_case(k);
+      check_outcome(k);
+    end
   endtask
 
   task automatic test_pivot();

@@ -12,11 +12,13 @@ sys.path.insert(0, str(ROOT / "model"))
 def test_cases_are_current(tmp_path):
     import gen_cases
     import gen_inverse_cases
+    import gen_readout_cases
     import gen_small_pivot_cases
 
     gen_cases.CASE_DIR = str(tmp_path)
     gen_cases.main()
     gen_inverse_cases.main()
+    gen_readout_cases.main()
     gen_small_pivot_cases.main()
     committed = ROOT / "tests" / "cases"
     names = sorted(p.name for p in tmp_path.glob("*.hex"))
