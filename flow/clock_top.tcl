@@ -51,6 +51,66 @@ proc clock_buffer {name net loads x y {cell ""}} {
   return $output
 }
 
+# Inserts one cell, a buffer or an inverter, that takes over the given loads of a net. It is
+# built in the database, so the parasitics estimate must be refreshed before insert_buffer can
+# work on its nets.
+proc clock_repeater {name net loads x y cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$inst findITerm [$mterm getName]] connect $net
+    } else {
+      [$inst findITerm [$mterm getName]] connect $output
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Inverters along a path of points, the first at the given distance from its start, the last at
+# its end and the rest no more than clock_trunk_step apart, one more where the parity asks for it.
+# An inverter stage at ss takes 0.2 ns against 0.35 to 0.5 ns for a buffer, but its input (38 fF)
+# is as much load as 180 um of wire, so where a cell drives two of them they stand close to it.
+# The last inverter takes the path's name. Returns its net.
+proc clock_chain {name net loads points first parity} {
+  set length 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set gaps [expr {max(0, int(ceil(($length - $first) / $::clock_trunk_step)))}]
+  if {($gaps + 1) % 2 != $parity} {
+    incr gaps
+  }
+  set spacing [expr {$gaps ? ($length - $first) / $gaps : 0.0}]
+
+  for {set k 0} {$k <= $gaps} {incr k} {
+    set distance [expr {$first + $k * $spacing}]
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $segment} break
+      set distance [expr {$distance - $segment}]
+    }
+    set fraction [expr {$segment > 0 ? min(1.0, $distance / $segment) : 0.0}]
+    set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+    set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+    set cell_name [expr {$k == $gaps ? $name : "${name}_$k"}]
+    set net [clock_repeater $cell_name $net $loads $x $y $::clock_repeater]
+    set loads [clock_sinks $net]
+  }
+  return $net
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -77,8 +137,9 @@ set centre_y [expr {($upper_row_bottom + $lower_row_top) / 2.0}]
 # each placed at its group's centre. The write-back gates hold 128 registers spread along the SRAM band,
 # and the trees below them arrived 0.6 to 0.8 ns after the register tree (run 43), so that the
 # latest register was 6.078 ns from the pin against the 6.0 ns limit. A copy drives its group
-# straight and is clocked from the register tree like a register. By count alone, a gate of 16
-# factor registers spread across the diagonal unit drove them at 1.51 ns of slew against 1.5 ns.
+# through one buffer and is clocked from the register tree like a register. By count alone, a
+# gate of 16 factor registers spread across the diagonal unit drove them at 1.51 ns of slew
+# against 1.5 ns.
 set clock_net [[$block findBTerm core_clk] getNet]
 
 proc bisect_sinks {sinks size span} {
@@ -170,6 +231,20 @@ if {[info exists clock_gate_clone_size]} {
   puts "clock gates: $cloned_gates gates over $clock_gate_clone_size registers or $clock_gate_clone_span um, $clone_count copies added"
 }
 
+# A buffer at the centre of each gate's registers drives them, because a gate's output stage
+# drives 16 registers over 400 um at up to 0.46 ns of slew at tt, against 0.15 ns
+set gate_buffers 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [clock_sinks $gated]
+  lassign [centre_of $sinks] x y
+  clock_buffer clock_gate_$gate_buffers $gated $sinks $x $y $clock_gate_buffer
+  incr gate_buffers
+}
+puts "clock gates: $gate_buffers buffers below gates"
+
 # Sinks by kind
 set partition_pins {}
 set partition_instances {}
@@ -188,36 +263,17 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "core clock sinks: [llength $partition_pins] partition pins, [llength $sram_pins] SRAM pins, [llength $register_pins] registers and gates"
 
-# Trunk: north along the west corridor, then east along the middle channel
+# Centre taps on the port net until the trunk is built after the tree: one for the tree builder,
+# one for the SRAMs and the partition root. The tree builder skips a net that a clock buffer
+# drives, so its tap is a plain buffer.
+set tree_net [clock_repeater clock_tree_root $clock_net $register_pins $centre_x [expr {$centre_y - 10}] $clock_tap_buffer]
+set sram_net [clock_repeater clock_sram_root $clock_net $sram_pins $centre_x [expr {$centre_y + 10}] $clock_trunk_buffer]
+clock_repeater clock_partition_root $clock_net $partition_pins [expr {$centre_x + 10}] $centre_y $clock_trunk_buffer
+
+# Trunk start in the west corridor beside the port, and the partitions by arm
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_y [expr {[$port_box yMin] / double($dbu)}]
 set corridor_x [expr {[$die xMin] / double($dbu) + $clock_trunk_corridor}]
-set waypoints {}
-for {set y $port_y} {$y < $centre_y - $clock_trunk_step / 2.0} {set y [expr {$y + $clock_trunk_step}]} {
-  lappend waypoints [list $corridor_x $y]
-}
-for {set x $corridor_x} {$x < $centre_x - $clock_trunk_step / 2.0} {set x [expr {$x + $clock_trunk_step}]} {
-  lappend waypoints [list $x $centre_y]
-}
-lappend waypoints [list $centre_x $centre_y]
-
-set net $clock_net
-set loads [clock_sinks $net]
-set stage 0
-foreach point $waypoints {
-  set net [clock_buffer clock_trunk_$stage $net $loads {*}$point]
-  set loads [clock_sinks $net]
-  incr stage
-}
-puts "clock trunk: $stage buffers to ($centre_x, $centre_y)"
-set centre_net $net
-
-# Centre taps: one for the tree builder, one for the SRAMs until the tree exists. The tree builder
-# skips a net that a clock buffer drives, so its tap is a plain buffer.
-set tree_net [clock_buffer clock_tree_root $centre_net $register_pins $centre_x [expr {$centre_y - 10}] $clock_tap_buffer]
-set sram_net [clock_buffer clock_sram_root $centre_net $sram_pins $centre_x [expr {$centre_y + 10}]]
-
-# H-tree to the partition pins: north and south arms, then one buffer beside each pin
 set north {}
 set south {}
 foreach iterm $partition_pins {
@@ -228,20 +284,12 @@ foreach iterm $partition_pins {
     lappend south $iterm
   }
 }
-set partition_net [clock_buffer clock_partition_root $centre_net $partition_pins [expr {$centre_x + 10}] $centre_y]
-foreach {arm pins} [list north $north south $south] {
-  lassign [iterm_location [lindex $pins 0]] x arm_y
-  set arm_y [expr {$arm_y > $centre_y ? $arm_y - $clock_arm_offset : $arm_y + $clock_arm_offset}]
-  set arm_net [clock_buffer clock_partition_$arm $partition_net $pins $centre_x $arm_y]
-  foreach iterm $pins {
-    lassign [iterm_location $iterm] x
-    set instance [[$iterm getInst] getName]
-    clock_buffer clock_$instance $arm_net [list $iterm] $x $arm_y
-  }
-}
+global_connect
+estimate_parasitics -placement
 
 # The tree builder gets the tap net, the larger nets behind clock gates and the ring clock. A gate
-# drives a small group straight, since a tree below it would clock that group a few buffers late.
+# drives a small group through its buffer, since a tree below it would clock that group a few
+# buffers late.
 set clock_tree_nets [list [$tree_net getName]]
 foreach iterm $register_pins {
   set master [[$iterm getInst] getMaster]
@@ -261,10 +309,22 @@ set ring_y [expr {[$ring_box yMin] / double($dbu) - $clock_trunk_corridor}]
 set ring_tree_net [clock_buffer clock_ring_root $ring_net [clock_sinks $ring_net] $ring_x $ring_y $clock_tap_buffer]
 lappend clock_tree_nets [$ring_tree_net getName]
 
-# After the tree: SRAM clock pins move to the nearest leaf net of the register tree, so that they
-# are clocked with the registers that capture their data. Late gates take their clock one level
-# up, every group of sinks that shares a driver is delayed to near the latest group, and the
-# partition branch is padded until the partitions' registers meet the top's mean arrival.
+# The tree builder stops its H-tree once a branch would drive fewer than this many clusters, and
+# limits its clusters to the same count. At its default of 15, a last-level branch of the register
+# tree drove 13 leaf buffers over 1,172 um at 0.49 ns of slew at tt. The limit is lifted again
+# once the tree is built.
+set_max_fanout $clock_max_fanout [current_design]
+set_cts_config -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter
+if {[info exists clock_cluster_levels]} {
+  set_cts_config -sink_clustering_levels $clock_cluster_levels
+}
+
+# After the tree: the trunk and the partition H-tree go in, SRAM clock pins take their clock from
+# the register tree next to the registers that capture their data, and the tree builder's heavy
+# branches are copied. Late gates take their clock one level up, every group of sinks that shares
+# a driver is delayed to near the latest group, and the partition branch is padded until the
+# partitions' registers meet the top's mean arrival.
 proc clock_latency {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -368,6 +428,31 @@ proc mean_latency {sinks} {
 
 proc clock_top_after_tree {} {
   set block $::block
+  set_max_fanout 1000000 [current_design]
+
+  # Trunk and partition H-tree, built only now because repair_clock_inverters moves every inverter
+  # beside its load, which put the first ones 510 um from their drivers. The trunk runs north
+  # along the west corridor and east along the middle channel to the taps at the band centre. The
+  # partition root's arms start beside it, and each arm has an odd number of inverters to each pin.
+  set port_loads [clock_sinks $::clock_net]
+  set port_net [clock_buffer clock_port $::clock_net $port_loads $::corridor_x $::port_y]
+  clock_chain clock_trunk $port_net $port_loads \
+    [list [list $::corridor_x $::port_y] [list $::corridor_x $::centre_y] [list $::centre_x $::centre_y]] \
+    $::clock_branch_offset 0
+  set partition_net [[[$block findInst clock_partition_root] findITerm X] getNet]
+  foreach {arm pins} [list north $::north south $::south] {
+    lassign [iterm_location [lindex $pins 0]] x arm_y
+    set arm_y [expr {$arm_y > $::centre_y ? $arm_y - $::clock_arm_offset : $arm_y + $::clock_arm_offset}]
+    set arm_net [clock_chain clock_partition_$arm $partition_net $pins \
+      [list [list $::centre_x $::centre_y] [list $::centre_x $arm_y]] 0 1]
+    foreach iterm $pins {
+      lassign [iterm_location $iterm] x
+      set instance [[$iterm getInst] getName]
+      clock_chain clock_$instance $arm_net [list $iterm] [list [list $::centre_x $arm_y] [list $x $arm_y]] \
+        $::clock_branch_offset 1
+    }
+  }
+
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]] || [string match *gated_clk [$inst getName]] || [string match *ring_clk [$inst getName]]} continue
@@ -381,6 +466,7 @@ proc clock_top_after_tree {} {
     }
   }
 
+  set sram_moves {}
   set sram_root [$block findInst clock_sram_root]
   set sram_net [[$sram_root findITerm X] getNet]
   foreach iterm [clock_sinks $sram_net] {
@@ -395,17 +481,91 @@ proc clock_top_after_tree {} {
         set best_distance $distance
       }
     }
+    set branch [[[$best findITerm A] getNet] getFirstOutput]
+    set driver [$branch getInst]
     $iterm disconnect
-    $iterm connect [[$best findITerm X] getNet]
-    puts [format "%s on %s, %.0f um away" [iterm_name $iterm] [$best getName] $best_distance]
+    $iterm connect [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    lappend sram_moves $iterm [expr {$driver_x / $::dbu}] [expr {$driver_y / $::dbu}] $x $y
+    puts [format "%s from %s above %s, %.0f um away" [iterm_name $iterm] [$driver getName] [$best getName] $best_distance]
   }
   [$sram_root findITerm A] disconnect
   odb::dbInst_destroy $sram_root
   odb::dbNet_destroy $sram_net
 
+  # Each SRAM clock pin takes its clock one level above the nearest leaf buffer, through inverters
+  # to a buffer beside the pin, which keeps it within a buffer delay of the registers. The read
+  # ports face the partitions, up to 755 um from the nearest register, and a leaf net carried to
+  # the pin reached 0.32 ns of slew at tt.
+  set number 0
+  foreach {iterm driver_x driver_y x y} $sram_moves {
+    set net [clock_chain clock_sram_$number [$iterm getNet] [list $iterm] \
+      [list [list $driver_x $driver_y] [list $x $y]] 0 0]
+    clock_repeater clock_sram_pin_$number $net [list $iterm] $x $y $::clock_sram_buffer
+    incr number
+  }
+  estimate_parasitics -placement
+
   set tree_net [[[$block findInst clock_tree_root] findITerm X] getNet]
   set ::clock_split_count 0
   split_mixed_nets $tree_net
+
+  # The tree builder leaves branch nets that drive up to eight buffers over 500 um, or a few over
+  # 1,200 um where registers are sparse, at up to 0.4 ns of slew at tt. Each such branch buffer is
+  # copied, and the copy, halfway towards the farther half of the loads, drives that half. A buffer
+  # with one far load moves halfway towards it. Again until every branch meets clock_branch_slew
+  # at ss, moving each buffer once at most. A buffer between the driver and each half gave the
+  # same slews, but cost a buffer delay in every round, 0.9 ns in all. The taps are not copied, so
+  # the tree builder's roots are copied beside themselves, in the first three rounds only: copied
+  # halfway in every round, they put 19 loads and 0.42 ns of slew at tt on the register tap.
+  set copies 0
+  set moved {}
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set nets {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {!([string match clkbuf_* $name] || [string match clock_copy_* $name])
+          || [string match clkbuf_leaf_* $name]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set source [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+      set root [expr {![string match clkbuf_* [$source getName]] && ![string match clock_copy_* [$source getName]]}]
+      set loads {}
+      set worst 0.0
+      foreach iterm [clock_sinks [$output getNet]] {
+        if {[clock_role [$iterm getInst]] eq "none"} continue
+        lappend loads $iterm
+        set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+      }
+      if {$worst > $::clock_branch_slew && !($root && ($round > 2 || [llength $loads] == 1))
+          && !([llength $loads] == 1 && $name in $moved)} {
+        lappend nets $inst $loads $root
+      }
+    }
+    if {![llength $nets]} break
+    foreach {inst loads root} $nets {
+      lassign [$inst getLocation] driver_x driver_y
+      set driver_x [expr {$driver_x / $::dbu}]
+      set driver_y [expr {$driver_y / $::dbu}]
+      if {[llength $loads] == 1} {
+        lassign [iterm_location [lindex $loads 0]] x y
+        $inst setLocation [expr {round(($driver_x + $x) / 2.0 * $::dbu)}] [expr {round(($driver_y + $y) / 2.0 * $::dbu)}]
+        lappend moved [$inst getName]
+        continue
+      }
+      set far [lindex [bisect_sinks $loads [expr {([llength $loads] + 1) / 2}] 1e9] 1]
+      lassign [centre_of $far] x y
+      set share [expr {$root ? 0.0 : 0.5}]
+      clock_repeater clock_copy_$copies [[$inst findITerm A] getNet] $far \
+        [expr {$driver_x + $share * ($x - $driver_x)}] [expr {$driver_y + $share * ($y - $driver_y)}] \
+        [[$inst getMaster] getName]
+      incr copies
+    }
+    puts [format "branch round %d: %d branch buffers over %.3f ns copied or moved" \
+      $round [expr {[llength $nets] / 3}] $::clock_branch_slew]
+  }
+  global_connect
 
   # A gate whose tree arrives well after the registers takes its clock from the input of the
   # leaf buffer that drives it. The write-back gates' trees of 128 registers are three buffers
@@ -515,7 +675,7 @@ proc clock_top_after_tree {} {
   for {set round 0} {$round < 8} {incr round} {
     set latest 0.0
     foreach instance $::partition_instances {
-      set latest [expr {max($latest, [clock_latency clock_$instance/X])}]
+      set latest [expr {max($latest, [clock_latency $instance/core_clk])}]
     }
     set partition_mean [expr {$latest + $insertion}]
     puts [format "round %d: top registers %.3f ns, partition registers about %.3f ns" $round $register_mean $partition_mean]
@@ -538,33 +698,17 @@ proc clock_top_after_tree {} {
   # The tree builder moves the ring clock's root buffer to the root of the tree that it builds
   # below it, beside the ring registers: 2.2 mm from the pin on run 43's placement, so that the pin
   # drove 0.67 ns of slew against the 0.35 ns clock limit. The buffer goes back beside the pin, and
-  # a trunk of buffers every clock_trunk_step runs south along the west corridor and east along
-  # the middle channel to the tree's root.
+  # a trunk of inverters runs south along the west corridor and east along the middle channel to
+  # the tree's root.
   set ring_root [$block findInst clock_ring_root]
   set ring_net [[$ring_root findITerm X] getNet]
   set ring_loads [clock_sinks $ring_net]
-  if {[llength $ring_loads] != 1} {
-    error "clock_ring_root drives [llength $ring_loads] pins, where the tree builder leaves one root"
-  }
-  lassign [iterm_location [lindex $ring_loads 0]] target_x target_y
+  lassign [centre_of $ring_loads] target_x target_y
   $ring_root setLocation [expr {round($::ring_x * $::dbu)}] [expr {round($::ring_y * $::dbu)}]
-  set waypoints {}
-  set step $::clock_trunk_step
-  for {set y [expr {$::ring_y - $step}]} {$y > $target_y + $step / 2.0} {set y [expr {$y - $step}]} {
-    lappend waypoints [list $::ring_x $y]
-  }
-  lappend waypoints [list $::ring_x $target_y]
-  for {set x [expr {$::ring_x + $step}]} {$x < $target_x - $step / 2.0} {set x [expr {$x + $step}]} {
-    lappend waypoints [list $x $target_y]
-  }
-  set net $ring_net
-  set stage 0
-  foreach point $waypoints {
-    set net [clock_buffer clock_ring_trunk_$stage $net $ring_loads {*}$point]
-    incr stage
-  }
-  puts [format "ring clock: root beside its pin at (%.1f, %.1f), %d trunk buffers to (%.1f, %.1f)" \
-    $::ring_x $::ring_y $stage $target_x $target_y]
+  clock_chain clock_ring_trunk $ring_net $ring_loads \
+    [list [list $::ring_x $::ring_y] [list $::ring_x $target_y] [list $target_x $target_y]] $::clock_branch_offset 0
+  puts [format "ring clock: root beside its pin at (%.1f, %.1f), trunk to (%.1f, %.1f)" \
+    $::ring_x $::ring_y $target_x $target_y]
 
   # The new cells are legalized before repair, so that hold is repaired on their final places
   detailed_placement

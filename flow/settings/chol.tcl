@@ -98,27 +98,50 @@ set route_iterations 64
 set clock_rules 0
 
 # Clock tree
-# A trunk of clkbuf_16 every 1000 um runs north along the west corridor and east along the middle
-# channel to the band centre, 2.3 ns at ss. From there an H-tree of clkbuf_16 reaches the partition
-# pins and a tap feeds the tree builder, whose clusters of 40 sinks within 150 um put the top's
-# registers at 5.0 to 5.9 ns in a trial on the run 8 placement. Spacing the trunk at 250 and 500 um
-# gave 3.3 and 2.5 ns, and clusters of 20 within 60 um a slower register tree.
+# Every clock pin must see at most 0.15 ns of slew at tt. The tree is built for 0.13 ns at tt and
+# 0.19 ns at ss on placement parasitics, which read a median 7% under routed ones, and over 23%
+# under at one register clock pin in ten (run 47).
 set clock_layers {met3 met5}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 40
-set clock_cluster_diameter 150
+
+# The trunk runs north along the west corridor and east along the middle channel to the band
+# centre, and an H-tree reaches the partition pins from there. Both are chains of clkinv_16 no
+# more than clock_trunk_step apart, because an inverter stage takes 0.2 ns at ss against 0.35 to
+# 0.5 ns for a clkbuf_16. The partition pins then see the clock at 3.5 ns. With clkbuf_16 every
+# 1000 um they saw it at 4.1 ns, but at up to 0.43 ns of slew at tt, and every 450 um at 5.2 ns.
+# A cell that drives two branches has their first inverters clock_branch_offset away.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_repeater sky130_fd_sc_hd__clkinv_16
 set clock_tap_buffer sky130_fd_sc_hd__buf_16
 set clock_trunk_corridor 60
-set clock_trunk_step 1000
+set clock_trunk_step 450
+set clock_branch_offset 112
 set clock_arm_offset 40
 set clock_balance_tolerance 0.15
-set clock_gate_direct_sinks 16
+
+# The tree builder clusters 8 registers within 60 um and groups 3 clusters again, and its H-tree
+# stops at branches of fewer than clock_max_fanout loads. With clusters of 40 within 150 um and
+# the tree builder's own stop at 15, leaves of 40 registers reached 0.3 ns of slew at tt and
+# last-level branches 0.49 ns. Gates form clusters of clock_gate_cluster_size within the same
+# diameter, where the tree builder's default diameter let one leaf drive gates 950 um apart.
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_cluster_levels 2
+set clock_max_fanout 8
+set clock_gate_cluster_size 4
+# After the tree, a branch buffer whose loads see more than this slew at ss is copied
+set clock_branch_slew 0.19
+
 # Gates over this many registers, or with registers spread over more than this half perimeter in
-# um, are copied, one copy for each group of registers nearby
+# um, are copied, one copy for each group of registers nearby. Each copy drives its group through
+# a buffer. Copies that drove up to 16 registers over 400 um themselves reached 0.46 ns of slew at
+# tt.
+set clock_gate_direct_sinks 16
 set clock_gate_clone_size 16
-set clock_gate_clone_span 400
+set clock_gate_clone_span 200
+set clock_gate_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_sram_buffer sky130_fd_sc_hd__clkbuf_16
 
 # After the tree a gate whose registers arrive clock_gate_hoist after the register tree's mean
 # takes its clock from the input of its leaf buffer. Then every gate's tree and every leaf group
