@@ -35,22 +35,23 @@ net's stored guides and reroutes around the changed cells only. The main build's
 at run 50 (one round), on whose views the top's main build is being routed, and is stale against
 the current flow until it is built again.
 
-The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5:
-115,822 violations at the first iteration and none after the thirtieth, in about 2 h 30 min at 7
-threads (run 43, scratch). Its first routed sign-off (run 47, scratch, no antenna round and no ECO)
-reached every check: drc, equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by
-4.203 ns at 2,335 endpoints, led by the diagonal unit, hold by 0.032 ns at ff at 2 endpoints, 579
-nets break the antenna rule, 2,794 pins the slew limit at ss, the clock pins' slew at tt reaches 963
-ps against 150 ps, and 47 clock-domain crossings had no entry. With the entries now in signoff/chol.toml the crossings
-check passes (run 55). Its lvs found the partition's
-pins misplaced, because the scratch took the partition's views and GDS from two different
-databases. Copying clock gates by location brought the top's latest clock sink from 6.078 to 5.945
-ns after the main build's clock tree (run 49), within the 6.0 ns limit on placement parasitics; the
-skew stays at 0.956 ns against 0.7 ns. The main build of the top stands at its global-route stage on
-the partition's final views (run 52). The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the
-main source of the channel's wire and of the top's worst setup paths. One `make signoff` from a
-clean checkout (run 14) reached `signoff run` at both levels, where every check that needs a layout
-failed on the missing files. Every open item is listed in `signoff/pending` and in the table below.
+The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5.
+In the main build (run 53) it reached 0 violations after 35 iterations and 3 h 45 min, but 694 nets
+were then over the antenna ratio, and the diodes for them moved 2,874 cells, so that the route of
+the antenna round stood at 75,803 violations and was stopped before the stage wrote its database.
+The first routed sign-off of the top (run 47, scratch, no antenna round and no ECO) reached every
+check: drc, equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by 4.203 ns
+at 2,335 endpoints, led by the diagonal unit, and hold by 0.032 ns at ff at 2 endpoints; 579 nets
+break the antenna rule, 2,794 pins the slew limit at ss, and the clock pins' slew at tt reaches
+963 ps against 150 ps. The crossings check passes with the entries now in signoff/chol.toml
+(run 55). The top's clock tree is now built for the clock-pin slew limit: on placement parasitics
+it leaves 8 pins over 150 ps at tt (7,327 before), and its latest sink is at 5.576 ns against the
+6.0 ns limit, with 0.924 ns of skew by the flow's report against 0.7 ns (run 58, not yet routed).
+The top starts again from its floorplan with that tree on the partition's final views (run 59).
+The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the main
+source of the channel's wire and of the top's worst setup paths. `make signoff` from a clean
+checkout was started again (run 57) and had not reached `signoff run` at this stop. Every open
+item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -63,9 +64,10 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
 | core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); -0.502 ns (TNS -4.9 ns) after the main build's clock-tree stage with copied clock gates, on placement parasitics (run 49) | scratch and aefa2e2, runs 47 and 49 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 56 | met for the partition, open for the top |
-| insertion delay | at most 6.0 ns from the corner pin | top's registers and SRAMs 4.989 to 5.945 ns at ss after the main build's clock tree with copied clock gates (run 49), 5.020 to 6.078 ns before the copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | aefa2e2, runs 43 and 49 | met on placement parasitics, not yet on a routed top; estimate |
-| clock skew | within 0.7 ns across the core domain | 0.956 ns across the top's registers and SRAMs at ss after the main build's clock tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | aefa2e2, runs 42, 43 and 49 | open, estimate |
-| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after the ECO (runs 46 and 50); chol: 0 overflow on the new die (runs 40 and 43), and 0 route violations after 30 iterations at a density of 0.5 (run 43, scratch, about 2 h 30 min at 7 threads) | 54e9655 and 59e8683, runs 37, 43 and 50 | met for the partition; the top's main build had reached global route at this stop |
+| insertion delay | at most 6.0 ns from the corner pin | top's sinks 5.14 to 5.58 ns at ss after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | 6b23290, run 58 | met on placement parasitics, not yet on a routed top; estimate |
+| clock skew | within 0.7 ns across the core domain | 0.924 ns by the flow's report at ss after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | 6b23290, runs 42, 49 and 58 | open, estimate |
+| clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47 | 6b23290, runs 56 and 58 | met for the partition, open for the top |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43 and 52), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round) | 1cfffa6 and ff11e9e, runs 53 and 54 | met for the partition; the top's antenna round did not finish |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 12.5% of the core beside the macros on the new die | bea4eb1, run 40 | open: the range was never derived for the top |
