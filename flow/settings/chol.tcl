@@ -92,6 +92,14 @@ set layer_adjustments {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.1}
 # Detailed route iterations, the router's default
 set route_iterations 64
 
+# The global-route stage's diodes and jumpers left 117 antenna violations on its estimate at a 30%
+# margin, and the detailed route 694 nets over (run 53), whose diodes then moved 2,874 cells. So
+# the top repairs antennas at global route with a 50% margin.
+set antenna_options {-ratio_margin 50}
+# Slew and capacitance at global route are repaired with a 50% margin, since the antenna diodes come
+# after that repair and at a 20% margin 2,794 pins broke the slew limit once routed (run 47).
+set design_margin 50
+
 # The router kept dropping the clock nets' non-default rules and starting again, and did not
 # converge in five rounds (run 18). With the rules removed first, 50 iterations left 9,296 gcells
 # over, and 3,893 with more of met2 and met4.
