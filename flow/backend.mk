@@ -24,9 +24,17 @@ global_route: cts
 	$(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb flow/global_route.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
 
+# The top keeps its route before the antenna rounds, in a stage of its own
 detail_route: global_route
+ifeq ($(LEVEL),chol)
+	$(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/global_route.odb flow/route_top.tcl $(BACKEND) \
+	  -- $(OPENROAD) flow/route_top.tcl
+	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.tcl flow/reroute.tcl $(BACKEND) \
+	  -- $(OPENROAD) flow/antenna_top.tcl
+else
 	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/detail_route.tcl
+endif
 
 eco: detail_route
 	$(STAGE) $(BUILD_DIR)/routed_ff_n40C_1v95.spef $(BUILD_DIR)/routed.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \

@@ -1,0 +1,13 @@
+# Detailed route of the top, written before any antenna round. The top's first route takes about
+# four hours, and an antenna round that displaces thousands of cells can take as long again (run 53),
+# so a round must be able to start again from this database.
+set ::clock_tree_built 1
+source flow/common.tcl
+load_stage global_route
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set reports $build/reports
+
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
+  -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $reports/route_unrepaired_antennas.rpt
+write_db $build/routed_unrepaired.odb
