@@ -94,7 +94,16 @@ The partition in the main build (run 60)
 The top's route of run 53 stood on run 50's views, which the partition's two-round ECO replaces.
 With that route stopped, the main build's partition became run 54's database (copied from the
 scratch build, its layer table written again for the main build's folder and its GDS streamed
-again), and the top starts again from its floorplan on those views (run 59).
+again), and the top starts again from its floorplan on those views (run 59). ``signoff run
+signoff/mac_quad.toml -j 3`` on the main build, into build/signoff/mac_quad where the top's levels
+check reads it (run 60):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mac_quad: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The record check found every figure equal to runs/signoff.csv, which run 56 wrote.
 
 Clean build (run 57)
 --------------------
