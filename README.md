@@ -31,9 +31,8 @@ PASS with the lock compared (run 56, on run 54's database in a scratch checkout 
 Setup is met by 0.166 ns at ss and hold by 0.072 ns at ff. The ECO now runs in two rounds with an
 extraction between them, and the second round repaired the slew and capacitance pins that the
 first round's antenna diodes had broken (15 and 3 at ss in run 51). The ECO stage keeps every
-net's stored guides and reroutes around the changed cells only. The main build's partition stays
-at run 50 (one round), on whose views the top's main build is being routed, and is stale against
-the current flow until it is built again.
+net's stored guides and reroutes around the changed cells only. The main build now holds that
+database, and its sign-off there passes too (run 60).
 
 The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5.
 In the main build (run 53) it reached 0 violations after 35 iterations and 3 h 45 min, but 694 nets
