@@ -105,7 +105,32 @@ check reads it (run 60):
 
 The record check found every figure equal to runs/signoff.csv, which run 56 wrote.
 
+The top from its floorplan (run 59)
+-----------------------------------
+
+``make global_route LEVEL=chol NUM_THREADS=10`` at ffba686, on the partition's final views, with
+the new tree and the 50% antenna and repair margins of the global-route stage:
+
+=================================== =================================================
+stage                               result
+=================================== =================================================
+global placement                    1,242 s
+placement                           -0.994 ns (TNS -12.2 ns) at ss, 841 s
+clock tree                          -0.513 ns (TNS -5.07 ns), hold +0.050 ns at ff,
+                                    sinks 4.653 to 5.576 ns, skew 0.924 ns, 46% of
+                                    the core, 1,207 s
+global route, first pass            0 overflow, 24.82% of the capacity in use
+=================================== =================================================
+
+The clock-tree stage gave the scratch trial's figures exactly. Before its repair, the global
+route's parasitics gave -4.247 ns (TNS -932.7 ns) and one pin at 5.15 ns of slew. The stage's
+repairs and antenna rounds were still running at this stop.
+
 Clean build (run 57)
 --------------------
 
-``make signoff`` from a clean clone of af0dbb4, with 2 threads and an empty HOME.
+``make signoff`` from a clean clone of af0dbb4, with 2 threads and an empty HOME, rebuilt the
+partition from its sources. Synthesis took 23 s, global placement 190 s, global route 746 s. The
+detailed route reached 0 violations after 16 iterations and 4 h 2 min at 2 threads. Its antenna
+check then found 33 nets over, 107 diodes went in, and the antenna round's route began at 30,244
+violations. It was still in that round at this stop, so no level had reached ``signoff run``.

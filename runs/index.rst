@@ -69,6 +69,8 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 56  mac_quad     1cfffa6    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   030
 53  chol         ff11e9e    detail route  --        --         --     --       0       -- / --                031
 58  chol         scratch    clock tree    -0.513    -5.1       +0.050 --       --      -- / --                031
+57  mac_quad     af0dbb4    detail route  --        --         --     0        0       -- / --                031
+59  chol         ffba686    clock tree    -0.513    -5.07      +0.050 --       --      3.91 mm2 / --          031
 60  mac_quad     2963f04    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   031
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 

@@ -46,10 +46,10 @@ break the antenna rule, 2,794 pins the slew limit at ss, and the clock pins' sle
 (run 55). The top's clock tree is now built for the clock-pin slew limit: on placement parasitics
 it leaves 8 pins over 150 ps at tt (7,327 before), and its latest sink is at 5.576 ns against the
 6.0 ns limit, with 0.924 ns of skew by the flow's report against 0.7 ns (run 58, not yet routed).
-The top starts again from its floorplan with that tree on the partition's final views (run 59).
+The top starts again from its floorplan with that tree on the partition's final views (run 59), whose clock-tree stage gave the trial's figures exactly.
 The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the main
 source of the channel's wire and of the top's worst setup paths. `make signoff` from a clean
-checkout was started again (run 57) and had not reached `signoff run` at this stop. Every open
+checkout was started again (run 57) and was in the partition's antenna round at this stop. Every open
 item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
