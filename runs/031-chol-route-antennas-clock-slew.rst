@@ -123,8 +123,17 @@ global route, first pass            0 overflow, 24.82% of the capacity in use
 =================================== =================================================
 
 The clock-tree stage gave the scratch trial's figures exactly. Before its repair, the global
-route's parasitics gave -4.247 ns (TNS -932.7 ns) and one pin at 5.15 ns of slew. The stage's
-repairs and antenna rounds were still running at this stop.
+route's parasitics gave -4.247 ns (TNS -932.7 ns) and one pin at 5.15 ns of slew. The repair at a
+50% margin found 4,578 slew violations and inserted 1,458 buffers in 1,146 nets:
+
+.. code-block:: text
+
+   global route after repair_design: setup -3.506 ns, hold 0.028 ns
+   global route after repair_hold: setup -3.506 ns, hold 0.050 ns
+
+Run 52 ended the same stage at -1.569 ns with the earlier tree and a 20% margin. The paths behind
+the -3.506 ns were not read before this stop, while the stage's final route, its last repair and
+its antenna rounds were still running.
 
 Clean build (run 57)
 --------------------
