@@ -10,6 +10,9 @@ PARTITION_TIMING := build/mac_quad/views/mac_quad_ff_n40C_1v95.lib
 MACRO_LEFS := $(SRAMS:%=$(KIT_DIR)/%.lef) build/mac_quad/views/mac_quad.lef
 MACRO_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) build/mac_quad/final.gds
 CLOCK_TOP := flow/clock_top.tcl
+# The top's global route reads its routing settings from a file of their own
+ROUTE_SETTINGS := flow/settings/chol.route.tcl
+ROUTE_ENV := CHECK_SETTINGS=$(ROUTE_SETTINGS)
 endif
 BACKEND := $(COMMON) $(PARTITION_VIEWS) $(PARTITION_TIMING)
 STREAM_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
@@ -21,7 +24,7 @@ cts: place
 	  -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
-	$(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb flow/global_route.tcl $(BACKEND) \
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
 
 # The top keeps its route before the antenna rounds, in a stage of its own
