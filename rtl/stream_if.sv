@@ -1,7 +1,8 @@
 // AXI4-Stream load and unload of the packed lower tiles. A load pairs the two beats of a tile
 // column into one write of all four banks on bank port 0 and sends the header exponent to the
 // exponent flops. The unload reads whole columns ahead into a two-word buffer and splits each
-// into two beats, with the header beat taken from the exponent read port.
+// into two beats, with the header beat taken from the exponent read port. The beats leave through
+// a register slice with a one-beat skid register, so unload_tready reaches only that slice.
 module stream_if (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -124,6 +125,12 @@ module stream_if (
   logic          out_take;
   logic          out_load;
   logic          out_tile_last;
+  logic          out_last;
+  logic [63:0]   out_data;
+  logic          unload_take;
+  logic          skid_valid;
+  logic          skid_last;
+  logic [63:0]   skid_data;
 
   // A size of 8 has 0 in its low bits, which also gives the last row 7
   assign last_row = size[2:0] - 3'd1;
@@ -394,11 +401,22 @@ module stream_if (
 
   // Output beat
   assign out_tile_last = (out_tile_row == last_row) && (out_tile_column == last_row);
-  assign out_take = !unload_tvalid || unload_tready;
+  assign out_take = !skid_valid;
   // A header waits for the first word of its tile too, so the tile leaves without a gap
   assign out_load = out_take && out_more && head_available;
   assign pop = out_load && !out_header && out_half;
+  assign out_last = !out_header && out_half && (out_column == 3'd7) && out_tile_last;
   assign exp_read_tile = packed_index(out_tile_row, out_tile_column);
+
+  always_comb begin
+    if (out_header) begin
+      out_data = {56'd0, exp_read_value};
+    end else if (out_half) begin
+      out_data = head_word[127:64];
+    end else begin
+      out_data = head_word[63:0];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -438,27 +456,45 @@ module stream_if (
     end
   end
 
+  // Unload register slice
+  // unload_tready arrives half a cycle late, so we keep it out of the sequencing above, which sees
+  // only whether the skid register is empty.
+  assign unload_take = !unload_tvalid || unload_tready;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      unload_tvalid <= 1'b0;
-      unload_tlast <= 1'b0;
-    end else if (out_load) begin
-      unload_tvalid <= 1'b1;
-      unload_tlast <= !out_header && out_half && (out_column == 3'd7) && out_tile_last;
-    end else if (out_take) begin
-      unload_tvalid <= 1'b0;
-      unload_tlast <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || out_load) && !unload_take;
+      if (out_load) begin
+        skid_last <= out_last;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (out_load) begin
-      if (out_header) begin
-        unload_tdata <= {56'd0, exp_read_value};
-      end else if (out_half) begin
-        unload_tdata <= head_word[127:64];
-      end else begin
-        unload_tdata <= head_word[63:0];
+      skid_data <= out_data;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      unload_tvalid <= 1'b0;
+      unload_tlast <= 1'b0;
+    end else if (unload_take) begin
+      unload_tvalid <= skid_valid || out_load;
+      unload_tlast <= skid_valid ? skid_last : out_load && out_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (unload_take) begin
+      if (skid_valid) begin
+        unload_tdata <= skid_data;
+      end else if (out_load) begin
+        unload_tdata <= out_data;
       end
     end
   end
