@@ -27,10 +27,12 @@ global_route: cts
 	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
 
-# The top keeps its route before the antenna rounds, in a stage of its own
+# The top repairs setup in a stage of its own, and keeps its route before the antenna rounds
 detail_route: global_route
 ifeq ($(LEVEL),chol)
-	$(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/global_route.odb flow/route_top.tcl $(BACKEND) \
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/setup_repair.odb $(BUILD_DIR)/global_route.odb flow/repair_top.tcl $(ROUTE_SETTINGS) $(BACKEND) \
+	  -- $(OPENROAD) flow/repair_top.tcl
+	$(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/setup_repair.odb flow/route_top.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/route_top.tcl
 	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/antenna_top.tcl

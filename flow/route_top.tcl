@@ -3,7 +3,7 @@
 # so a round must be able to start again from this database.
 set ::clock_tree_built 1
 source flow/common.tcl
-load_stage global_route
+load_stage setup_repair
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set reports $build/reports
 

@@ -13,9 +13,9 @@ source flow/settings/chol.tcl
 # 8,796,154 um (run 61, trial t2); 0.15 on met1 and 0.05 on met3 read -1.207 ns (trial t1).
 set layer_adjustments {met1 0.3 met2 0.05 met3 0.1 met4 0 met5 0.1}
 
-# Setup repair at global route. flow/settings/chol.tcl turns it off after runs 26 and 31, where it
-# ran for over an hour. On this stage's repaired database (run 62) it now works fast: sizing and pin
-# swaps alone took the top from -1.614 ns (TNS -464.7 ns) to -1.003 ns (TNS -50.0 ns) in 137 s at
-# 3 threads, and the full move set reached -0.873 ns (TNS -49.0 ns) within 9 minutes (run 62,
-# trials t1 and t2 in a scratch session). The detailed route then starts from the repaired sizes.
-set setup_repair 1
+# Setup repair. flow/settings/chol.tcl turns it off in the global-route stage after runs 26 and 31,
+# where it ran for over an hour, and it did not finish a pass there in 50 minutes in run 63 either.
+# The top repairs setup in a stage of its own after global route (flow/repair_top.tcl), where on
+# run 62's database the full move set took -1.614 ns (TNS -464.7 ns) to -0.873 ns (TNS -38.9 ns)
+# in 7 minutes (trial t2). These are the stage's margins.
+set setup_margin 0.5
