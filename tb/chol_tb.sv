@@ -12,6 +12,10 @@ module chol_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RANDOM_CASE = -2;
 
+  // A factorization ends within 5,000 cycles of its last load beat, so a sink that waits
+  // this long for unload_tvalid has met a stalled unload.
+  localparam int UNLOAD_WAIT_LIMIT = 6000;
+
   // cases of the reset runs
   localparam int CASE_T1 = 0;
   localparam int CASE_T2 = 1;
@@ -279,6 +283,10 @@ module chol_tb;
   int unload_beat;
   int unloads_done;
   int unload_ready_percent;
+  bit unload_ready_after_valid;
+  int unload_ready_delay;
+  int unload_ready_burst;
+  int unload_wait_cycles;
   longint unload_end_cycle;
   bit unload_hold;
   logic [63:0] unload_hold_data;
@@ -380,11 +388,14 @@ module chol_tb;
     unload_job_t job;
     int beats;
     logic [63:0] expected;
+    bit last_next;
     moved = tb_live && unload_tready && s_unload_tvalid && core_rst_n;
 
     if (tb_live && !core_rst_n) begin
       unload_queue.delete();
       unload_beat = 0;
+      unload_ready_delay = -1;
+      unload_ready_burst = 0;
     end
 
     if (moved) begin
@@ -430,7 +441,49 @@ module chol_tb;
     unload_hold = tb_live && core_rst_n && s_unload_tvalid && !unload_tready;
     unload_hold_data = s_unload_tdata;
     unload_hold_last = s_unload_tlast;
-    unload_tready <= ($urandom_range(99) < unload_ready_percent);
+
+    // sink that raises ready only for a beat it has seen waiting
+    if (unload_ready_after_valid) begin
+      if (!unload_hold && !moved && unload_queue.size() != 0 && tb_live && core_rst_n) begin
+        unload_wait_cycles++;
+      end else begin
+        unload_wait_cycles = 0;
+      end
+      if (unload_wait_cycles == UNLOAD_WAIT_LIMIT) begin
+        fail($sformatf("unload stalled at case %0d beat %0d: no unload_tvalid in %0d cycles, %s",
+                       unload_queue[0].case_index, unload_beat, UNLOAD_WAIT_LIMIT,
+                       "and unload_tready waits for it"));
+        finish_request = 1'b1;
+      end
+
+      // A burst stops short of the last beat, so that beat always waits 2 to 5 cycles.
+      last_next = unload_queue.size() != 0 &&
+                  unload_beat == case_beats(unload_queue[0].case_index) - 1;
+      if (last_next) begin
+        unload_ready_burst = 0;
+      end
+
+      if (unload_ready_burst > 0) begin
+        unload_ready_burst--;
+        unload_tready <= 1'b1;
+      end else if (unload_hold) begin
+        if (unload_ready_delay < 0) begin
+          unload_ready_delay = last_next ? $urandom_range(4, 1) : $urandom_range(2);
+        end
+        if (unload_ready_delay == 0) begin
+          unload_ready_delay = -1;
+          unload_ready_burst = $urandom_range(2);
+          unload_tready <= 1'b1;
+        end else begin
+          unload_ready_delay--;
+          unload_tready <= 1'b0;
+        end
+      end else begin
+        unload_tready <= 1'b0;
+      end
+    end else begin
+      unload_tready <= ($urandom_range(99) < unload_ready_percent);
+    end
   end
 
   // port rules, interrupt and figures
@@ -1094,6 +1147,13 @@ module chol_tb;
     core_wait(6000);
     unload_ready_percent = 100;
     wait_unloads(case_count + 2, 4000, "stalled unload");
+
+    // a sink that waits for valid, with the next load waiting behind each last beat
+    unload_ready_after_valid = 1'b1;
+    queue_load(0);
+    queue_load(0);
+    wait_unloads(case_count + 4, 20000, "unload with ready after valid");
+    unload_ready_after_valid = 1'b0;
   endtask
 
   task automatic test_ring();
@@ -1846,6 +1906,10 @@ module chol_tb;
     unload_beat = 0;
     unloads_done = 0;
     unload_ready_percent = 100;
+    unload_ready_after_valid = 1'b0;
+    unload_ready_delay = -1;
+    unload_ready_burst = 0;
+    unload_wait_cycles = 0;
     unload_end_cycle = -1;
     unload_hold = 1'b0;
     unload_hold_data = '0;
