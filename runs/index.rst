@@ -72,6 +72,12 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 57  mac_quad     af0dbb4    detail route  --        --         --     0        0       -- / --                031
 59  chol         ffba686    clock tree    -0.513    -5.07      +0.050 --       --      3.91 mm2 / --          031
 60  mac_quad     2963f04    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   031
+61  chol         ee83a24    global route  -4.090    --         --     0        --      -- / --                032
+62  chol         5355aa9    global route  -1.614    -458.9     +0.046 0        --      -- / --                032
+63  chol         f5ae0af    global route  --        --         --     --       --      -- / --                032
+64  chol         4da19fe    setup repair  -2.651    -306.0     +0.050 0        --      4.07 mm2 / --          032
+65  chol         47407b5    bench         --        --         --     --       --      -- / 54,293            032
+66  chol         3a84cfe    bench         --        --         --     --       --      -- / 54,293            032
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -34,23 +34,30 @@ first round's antenna diodes had broken (15 and 3 at ss in run 51). The ECO stag
 net's stored guides and reroutes around the changed cells only. The main build now holds that
 database, and its sign-off there passes too (run 60).
 
-The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5.
-In the main build (run 53) it reached 0 violations after 35 iterations and 3 h 45 min, but 694 nets
-were then over the antenna ratio, and the diodes for them moved 2,874 cells, so that the route of
-the antenna round stood at 75,803 violations and was stopped before the stage wrote its database.
-The first routed sign-off of the top (run 47, scratch, no antenna round and no ECO) reached every
-check: drc, equiv, gatesim, routing, power, macros and the SDC checks pass; setup misses by 4.203 ns
-at 2,335 endpoints, led by the diagonal unit, and hold by 0.032 ns at ff at 2 endpoints; 579 nets
-break the antenna rule, 2,794 pins the slew limit at ss, and the clock pins' slew at tt reaches
-963 ps against 150 ps. The crossings check passes with the entries now in signoff/chol.toml
-(run 55). The top's clock tree is now built for the clock-pin slew limit: on placement parasitics
-it leaves 8 pins over 150 ps at tt (7,327 before), and its latest sink is at 5.576 ns against the
-6.0 ns limit, with 0.924 ns of skew by the flow's report against 0.7 ns (run 58, not yet routed).
-The top starts again from its floorplan with that tree on the partition's final views (run 59), whose clock-tree stage gave the trial's figures exactly.
-The diagonal unit, about 34,000 of the top's 53,780 cells against 6,000 planned, is the main
-source of the channel's wire and of the top's worst setup paths. `make signoff` from a clean
-checkout was started again (run 57) and was in the partition's antenna round at this stop. Every open
-item is listed in `signoff/pending` and in the table below.
+The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5
+(run 53: 0 violations after 35 iterations and 3 h 45 min), but that route's antenna round moved
+2,874 cells and was stopped before the stage wrote its database. The first routed sign-off of the
+top (run 47, scratch, no antenna round and no ECO) reached every check: drc, equiv, gatesim,
+routing, power, macros and the SDC checks pass; setup misses by 4.203 ns at 2,335 endpoints and
+hold by 0.032 ns at ff; 579 nets break the antenna rule, 2,794 pins the slew limit at ss, and the
+clock pins' slew at tt reaches 963 ps against 150 ps. The crossings check passes (run 55).
+
+Since then the top's global route keeps back less of met2 and met4, which had sent nets in the
+middle channel hundreds of microns round busy vertical tracks (-4.090 ns before repair, -1.207 to
+-1.427 ns without the detours, runs 61 and 62). Setup is now repaired in a stage of its own after
+global route, which took run 62's database from -1.723 ns to -0.790 ns in 15 minutes. The unload
+port has a register slice, since unload_tready, with its 6.0 ns input delay, fed 14 cell levels
+(commit 47407b5), and the bench has a sink that waits for tvalid, which catches the slice's one
+surviving hand mutant (3a84cfe). The main build restarted the top from synthesis with all of this
+(run 64). Its setup-repair stage reached -1.283 ns, and then -2.651 ns after its slew repair, on
+the path from bank 0's read port to its own read register: every register of the SRAMs' read-only
+ports was placed in the middle channel, on the far side of its SRAM from the port. The detailed
+route of that database was running at this stop. The clock tree is built for the clock-pin slew
+limit (8 pins over 150 ps at tt on placement parasitics, run 58), with skew of 0.945 ns by the
+flow's report against 0.7 ns (run 64). The diagonal unit, about 34,000 of the top's 54,293 cells
+against 6,000 planned, is the main source of the channel's wire. `make signoff` from a clean
+checkout has not yet reached the top. Every open item is listed in `signoff/pending` and in the
+table below.
 
 ## Targets and results
 
@@ -61,12 +68,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
-| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); -0.502 ns (TNS -4.9 ns) after the main build's clock-tree stage with copied clock gates, on placement parasitics (run 49) | scratch and aefa2e2, runs 47 and 49 | open |
+| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); in the main build at 4da19fe, -1.853 ns (TNS -531.0 ns) at the end of global route and -2.651 ns (TNS -306.0 ns) after the setup-repair stage, on global-route parasitics (run 64) | scratch and 4da19fe, runs 47 and 64 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 56 | met for the partition, open for the top |
-| insertion delay | at most 6.0 ns from the corner pin | top's sinks 5.14 to 5.58 ns at ss after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | 6b23290, run 58 | met on placement parasitics, not yet on a routed top; estimate |
-| clock skew | within 0.7 ns across the core domain | 0.924 ns by the flow's report at ss after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | 6b23290, runs 42, 49 and 58 | open, estimate |
+| insertion delay | at most 6.0 ns from the corner pin | top's sinks 4.604 to 5.549 ns at ss after the setup-repair stage on global-route parasitics (run 64), 5.14 to 5.58 ns after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | 4da19fe and 6b23290, runs 58 and 64 | met on global-route parasitics, not yet on a routed top; estimate |
+| clock skew | within 0.7 ns across the core domain | 0.945 ns by the flow's report at ss after the setup-repair stage (run 64), 0.924 ns after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | 4da19fe, runs 42, 58 and 64 | open, estimate |
 | clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47 | 6b23290, runs 56 and 58 | met for the partition, open for the top |
-| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43 and 52), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round) | 1cfffa6 and ff11e9e, runs 53 and 54 | met for the partition; the top's antenna round did not finish |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round) | 1cfffa6 and ff11e9e, runs 53 and 54 | met for the partition; the top's antenna round did not finish |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 12.5% of the core beside the macros on the new die | bea4eb1, run 40 | open: the range was never derived for the top |
@@ -74,11 +81,11 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | a293a8f, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
 | trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | a293a8f, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
-| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 53,780 | ebfc1a2, run 26 | open: the diagonal unit |
+| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 54,293 with the unload register slice (53,780 before, ebfc1a2, run 26) | 47407b5, run 64 | open: the diagonal unit |
 | cells, 4 x partition + top | about 87,000 placed | about 181,600: 26,880 per partition without taps and filler (run 50) and 74,049 in the top's routed scratch database (run 47) | a753965, runs 47 and 50 | open |
-| bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only) | ebfc1a2 | met |
-| coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | ebfc1a2, `signoff run` coverage and mutants only | met |
-| mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20 | ebfc1a2, `signoff run` coverage and mutants only | met |
+| bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only), with the waiting unload sink | 3a84cfe, run 66 | met |
+| coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
+| mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20, and the one surviving hand mutant of the unload slice now caught | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
 | scan chains | shift through every chain | mac_quad 2 of 2 pass on the final netlist after the second ECO round (own script, 1,387 and 1,388 flops, run 54) and on run 50's (run 51) | 1cfffa6, run 54 | met for the partition |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
