@@ -1,5 +1,5 @@
-Runs 61 to 66: the top's global-route detours, its setup repair, and the unload register slice
-=============================================================================================
+Runs 61 to 67: the top's global-route detours, its setup repair, and the unload register slice
+==============================================================================================
 
 Run 59 had left the top's global-route stage at -3.506 ns after its slew repair, against
 -0.513 ns after the clock tree on placement parasitics. These runs found why, and changed the
@@ -171,8 +171,30 @@ across the channels. The top's placement has no guides, since a region stopped i
 placement (GPL-0305). Keeping the read registers and the operand registers in the channels
 between the SRAM band and the partitions is the next change to the top's placement.
 
-The detailed route started from this database (route_top.tcl, 14 threads) and was running at
-this record's writing.
+A first try at that (run 67, scratch, 2 threads) set each of the 192 registers 8 um outside the
+edge of its SRAM, opposite its own read pin, and held it there through both global placements of
+run 64's scan database. The placement stage's steps then gave -3.342 ns (TNS -1,896.2 ns) against
+run 64's -1.059 ns (TNS -595.0 ns). The worst paths moved to write-back (entry_exp, panel_column
+and bank_wdata) and the diagonal unit, since the anchors drew the operand logic out of the middle
+channel and spread the units that share it. Anchoring the read registers alone is therefore not
+enough; the operand registers, which feed the partitions, have to go with them.
+
+The detailed route started from run 64's setup-repair database (route_top.tcl, 14 threads). It
+converges more slowly than run 53's, with about twice as many violations in its first
+iterations:
+
+=========== =============== ===============
+iteration   run 53          run 64
+=========== =============== ===============
+0           119,705         232,986
+1           87,806          191,139
+2           --              187,234
+3           13,231          96,853
+=========== =============== ===============
+
+Most are met1 and met2 shorts (98,237 and 48,438 after iteration 2), and the route holds
+8,249,855 um of wire against run 53's 7,133,617 um. The route was still running at this record's
+writing.
 
 Not run or not finished
 -----------------------

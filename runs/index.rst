@@ -78,6 +78,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 64  chol         4da19fe    setup repair  -2.651    -306.0     +0.050 0        --      4.07 mm2 / --          032
 65  chol         47407b5    bench         --        --         --     --       --      -- / 54,293            032
 66  chol         3a84cfe    bench         --        --         --     --       --      -- / 54,293            032
+67  chol         scratch    placed        -3.342    -1,896.2   --     --       --      -- / --                032
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
