@@ -1,4 +1,4 @@
-Runs 61 to 67: the top's global-route detours, its setup repair, and the unload register slice
+Runs 61 to 68: the top's global-route detours, its setup repair, and the unload register slice
 ==============================================================================================
 
 Run 59 had left the top's global-route stage at -3.506 ns after its slew repair, against
@@ -168,16 +168,29 @@ operand and diagonal logic that they feed, while those ports face the partitions
 north row, south for the south row.
 Each read bit therefore runs round its SRAM, and the operands that the partitions take run back
 across the channels. The top's placement has no guides, since a region stopped its global
-placement (GPL-0305). Keeping the read registers and the operand registers in the channels
-between the SRAM band and the partitions is the next change to the top's placement.
+placement (GPL-0305).
 
-A first try at that (run 67, scratch, 2 threads) set each of the 192 registers 8 um outside the
+A first trial (run 67, scratch, 2 threads) set each of the 192 registers 8 um outside the
 edge of its SRAM, opposite its own read pin, and held it there through both global placements of
 run 64's scan database. The placement stage's steps then gave -3.342 ns (TNS -1,896.2 ns) against
 run 64's -1.059 ns (TNS -595.0 ns). The worst paths moved to write-back (entry_exp, panel_column
 and bank_wdata) and the diagonal unit, since the anchors drew the operand logic out of the middle
-channel and spread the units that share it. Anchoring the read registers alone is therefore not
-enough; the operand registers, which feed the partitions, have to go with them.
+channel and spread the units that share it.
+
+Run 68 (scratch, 2 threads) also held each of the 444 flops that drive a partition input pin
+10 um outside the partition, beside its pin, so that the operand logic could settle in the channel
+between the two. Both placed databases were then routed globally with ideal clocks and the top's
+route settings, before any repair:
+
+============================== ======================== ========================== ============
+placement                      placement parasitics     global-route parasitics    wire (um)
+============================== ======================== ========================== ============
+run 64, no anchors             -1.059 ns (TNS -595.0)   -2.398 ns (TNS -2,498.7)   8,607,584
+run 68, 636 anchors            -1.850 ns (TNS -886.6)   -3.314 ns (TNS -2,758.3)   9,542,637
+============================== ======================== ========================== ============
+
+The anchors cost wire and slack at both points, with the diagonal unit's paths leading, so they
+are not in the flow. The read registers' detour stays open.
 
 The detailed route started from run 64's setup-repair database (route_top.tcl, 14 threads). It
 converges more slowly than run 53's, with about twice as many violations in its first
@@ -190,6 +203,8 @@ iteration   run 53          run 64
 1           87,806          191,139
 2           --              187,234
 3           13,231          96,853
+6           3,688           43,635
+8           --              33,050
 =========== =============== ===============
 
 Most are met1 and met2 shorts (98,237 and 48,438 after iteration 2), and the route holds

@@ -79,6 +79,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 65  chol         47407b5    bench         --        --         --     --       --      -- / 54,293            032
 66  chol         3a84cfe    bench         --        --         --     --       --      -- / 54,293            032
 67  chol         scratch    placed        -3.342    -1,896.2   --     --       --      -- / --                032
+68  chol         scratch    placed        -1.850    -886.6     --     --       --      -- / --                032
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
