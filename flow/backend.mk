@@ -32,9 +32,9 @@ detail_route: global_route
 ifeq ($(LEVEL),chol)
 	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/setup_repair.odb $(BUILD_DIR)/global_route.odb flow/repair_top.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/repair_top.tcl
-	$(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/setup_repair.odb flow/route_top.tcl $(BACKEND) \
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/setup_repair.odb flow/route_top.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/route_top.tcl
-	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.tcl flow/reroute.tcl $(BACKEND) \
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.tcl flow/reroute.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/antenna_top.tcl
 else
 	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/reroute.tcl $(BACKEND) \

@@ -3,15 +3,20 @@
 # starts the top again from its global route and not from its floorplan.
 source flow/settings/chol.tcl
 
-# Capacity kept back per layer at global route. With 0.15 on met2 and 0.05 on met4, the router
-# took nets in the middle channel round the busy vertical tracks: _07903_, whose six pins lie within
-# 493 um, ran about 550 um east and back for 0.366 pF on an inv_1 (3.16 ns of delay), and the worst
-# path before repair read -4.090 ns against -0.517 ns on placement parasitics (run 61, probe). The
-# vertical layers now keep 0.05 and 0; met1, whose crowding made most of the detailed-route
-# violations at a density of 0.6 (run 40), and met3 and met5 keep theirs. On the same clock-tree
-# database the route then read -1.362 ns before repair with 8,438,182 um of wire, against
-# 8,796,154 um (run 61, trial t2); 0.15 on met1 and 0.05 on met3 read -1.207 ns (trial t1).
-set layer_adjustments {met1 0.3 met2 0.05 met3 0.1 met4 0 met5 0.1}
+# Capacity kept back per layer at global route: flow/settings/chol.tcl's (met1 0.3, met2 0.15, met3
+# 0.1, met4 0.05, met5 0.1). With 0.15 on met2 and 0.05 on met4 the router took nets in run 59's
+# middle channel round the busy vertical tracks (-4.090 ns before repair, against -1.362 ns with 0.05
+# and 0, run 61). With 0.05 and 0, run 64's detailed route started from 232,986 violations, 96,933
+# met1 and 69,495 met2 shorts, and still had 33,050 at its ninth iteration, where run 53's, routed
+# with 0.15 and 0.05, had 119,705 at its first and 3,688 at its seventh. On run 64's clock-tree
+# database the first route reads -1.634 ns before repair with 0.15 and 0.05, -1.705 ns with 0.15
+# and 0, and -1.672 ns with 0.1 and 0 (run 69, probes), so that placement shows no detour of
+# run 59's size, and the top routes again with the settings whose detailed route converged.
+
+# Detailed route iterations of the top's route and antenna rounds. Run 53 had 7 violations left at
+# its 27th iteration, after about four hours; a route that has not converged by the 30th is
+# written as it stands and its violations reported.
+set route_iterations 30
 
 # Setup repair. flow/settings/chol.tcl turns it off in the global-route stage after runs 26 and 31,
 # where it ran for over an hour, and it did not finish a pass there in 50 minutes in run 63 either.
