@@ -13,6 +13,9 @@ CLOCK_TOP := flow/clock_top.tcl
 # The top's global route reads its routing settings from a file of their own
 ROUTE_SETTINGS := flow/settings/chol.route.tcl
 ROUTE_ENV := CHECK_SETTINGS=$(ROUTE_SETTINGS)
+# and its ECO rounds theirs
+ECO_SETTINGS := flow/settings/chol.eco.tcl flow/settings/chol.route.tcl
+ECO_ENV := CHECK_SETTINGS=flow/settings/chol.eco.tcl
 endif
 BACKEND := $(COMMON) $(PARTITION_VIEWS) $(PARTITION_TIMING)
 STREAM_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
@@ -44,13 +47,13 @@ endif
 eco: detail_route
 	$(STAGE) $(BUILD_DIR)/routed_ff_n40C_1v95.spef $(BUILD_DIR)/routed.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/extract.tcl
-	$(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_ss_100C_1v60.spef \
-	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(BACKEND) \
+	$(ECO_ENV) $(STAGE) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_ss_100C_1v60.spef \
+	    $(BUILD_DIR)/routed_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(ECO_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
 	EXTRACT_STAGE=eco $(STAGE) $(BUILD_DIR)/eco_ff_n40C_1v95.spef $(BUILD_DIR)/eco.odb flow/extract.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/extract.tcl
-	ECO_ROUND=2 $(STAGE) $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_ss_100C_1v60.spef \
-	    $(BUILD_DIR)/eco_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(BACKEND) \
+	ECO_ROUND=2 $(ECO_ENV) $(STAGE) $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_ss_100C_1v60.spef \
+	    $(BUILD_DIR)/eco_ff_n40C_1v95.spef flow/eco.tcl flow/eco_guides.tcl flow/reroute.tcl $(ECO_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
 
 # Database, DEF, netlist and SPEF; the GDS from the DEF with the platform's layer table, whose LEF
