@@ -18,6 +18,17 @@ source flow/settings/chol.tcl
 # written as it stands and its violations reported.
 set route_iterations 30
 
+# Antenna repair at global route and in the setup-repair stage: jumpers only. With diodes at a 50%
+# margin (flow/settings/chol.tcl) the global-route stage inserted 25,834 diodes in its five rounds
+# (14,230 in the first), so that the top held 97,346 cells against 69,806 after the clock tree, and
+# its detailed route began at 221,992 violations, 182,185 after the second iteration (run 69). Run
+# 43, with no antenna repair before detailed route, began at 115,822 and converged in 30 iterations,
+# leaving 579 nets over the ratio (run 47); run 53, with diodes at a 30% margin, began at 119,705 and
+# still left 694 nets over. The diodes on the global route's estimate crowd the cells' pins without
+# sparing the detailed route's own antenna round, so the top now places diodes only on the routed
+# wires, in flow/antenna_top.tcl and in the ECO rounds.
+set antenna_options {-jumper_only}
+
 # Setup repair. flow/settings/chol.tcl turns it off in the global-route stage after runs 26 and 31,
 # where it ran for over an hour, and it did not finish a pass there in 50 minutes in run 63 either.
 # The top repairs setup in a stage of its own after global route (flow/repair_top.tcl), where on
