@@ -87,3 +87,71 @@ The top's two ECO rounds repaired hold only, since flow/settings/chol.tcl turns 
 for its global-route stage. 6322264 gives the rounds settings of their own
 (flow/settings/chol.eco.tcl), which turn it on there, on the detailed route's extracted wires.
 The partition's stages and their digests are unchanged.
+
+Detailed route without the diodes (run 70)
+------------------------------------------
+
+``make detail_route LEVEL=chol NUM_THREADS=14`` at 4152b2a took the top again from its clock-tree
+database. The global-route stage's figures up to its antenna repair are run 69's to the picosecond
+(-2.026 ns, TNS -577.5 ns). Its jumpers then left 1,532 nets over the ratio on the estimate:
+
+.. code-block:: text
+
+   [INFO GRT-0302] Inserted 2661 jumpers for 2203 nets.
+   [INFO GRT-0302] Inserted 38 jumpers for 29 nets.
+   [INFO ANT-0002] Found 1532 net violations.
+
+The setup-repair stage went from -2.026 ns (TNS -575.7 ns) to -1.317 ns (TNS -273.1 ns), and ended
+at -1.319 ns (TNS -276.0 ns) with hold at +0.051 ns at ff and 852 nets over the ratio on its
+estimate. The detailed route, against runs 43 and 69:
+
+=========== ============ ============ ============ =====================
+iteration   run 43       run 69       run 70       run 70, minutes
+=========== ============ ============ ============ =====================
+0           115,822      221,992      161,357      about 10
+1           85,861       182,185      122,294      about 8
+3           27,916       --           42,862       --
+4           10,693       --           20,805       --
+6           3,848        --           7,567        --
+8           1,784        --           4,194        --
+10          469          --           1,674        --
+12          166          --           631          14.7
+14          --           --           388          16.7
+16          47           --           250          13.9
+=========== ============ ============ ============ =====================
+
+Without the diodes the route converges, about two iterations behind run 43. Its tail is slow:
+from the 12th iteration each took 14 to 17 minutes, with the processor time only 1.5 to 2 times
+the elapsed time on 14 threads, so one or two workers hold each iteration. At iteration 10 the
+router's report held 1,674 markers (1,113 shorts, 558 metal spacing), all in the middle channel
+(y from 1,000 to 1,400 um), 290 of them in the 200 um square at (600, 1200) um.
+
+What the middle channel holds
+-----------------------------
+
+In the setup-repair database of run 69, cells in the route's hot area (x from 400 to 1,800 um,
+y from 1,000 to 1,400 um) cover 50.3% of it: 36.9% of their area is flops, 32.5% buffers of
+buf_6 and up (clkbuf_8 and clkbuf_16 among them), 23.4% other logic and 7.1% small buffers and
+inverters. Over the whole core the buffers of buf_6 and up are 29.5% of the cell area. The
+placement stage's repair_design inserts 6,257 of the top's buffers in 4,150 nets, against 3,903
+slew and 1,170 capacitance pins over:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 3903 slew violations.
+   [INFO RSZ-0036] Found 1170 capacitance violations.
+   [INFO RSZ-0039] Resized 3869 instances.
+   [INFO RSZ-0038] Inserted 6257 buffers in 4150 nets.
+
+A trial of the placement stage alone on the main build's global-placement database (run 72,
+scratch, 8 threads), with clkbuf_*, buf_12 and buf_16 also kept from repair:
+
+=============================== ======================== ========================
+figure                          main build (run 70)      trial (run 72)
+=============================== ======================== ========================
+repair buffers                  6,836, 117,038.5 um2     6,458, 82,120.0 um2
+worst setup, ideal clocks       -1.059 ns                -5.420 ns
+TNS                             -595.0 ns                -3,270.5 ns
+=============================== ======================== ========================
+
+The smaller buffers cannot drive the channel's long nets in time, so the large ones stay.

@@ -82,6 +82,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 68  chol         scratch    placed        -1.850    -886.6     --     --       --      -- / --                032
 69  chol         e5f5256    detail route  -1.373    -204.3     +0.052 0        182,185 -- / 100,096           033
 70  chol         4152b2a    detail route  -1.319    -276.0     +0.051 0        --      -- / --                033
+72  chol         scratch    placed        -5.420    -3,270.5   --     --       --      3.71 mm2 / --          033
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

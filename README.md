@@ -42,22 +42,26 @@ routing, power, macros and the SDC checks pass; setup misses by 4.203 ns at 2,33
 hold by 0.032 ns at ff; 579 nets break the antenna rule, 2,794 pins the slew limit at ss, and the
 clock pins' slew at tt reaches 963 ps against 150 ps. The crossings check passes (run 55).
 
-Since then the top's global route keeps back less of met2 and met4, which had sent nets in the
-middle channel hundreds of microns round busy vertical tracks (-4.090 ns before repair, -1.207 to
--1.427 ns without the detours, runs 61 and 62). Setup is now repaired in a stage of its own after
-global route, which took run 62's database from -1.723 ns to -0.790 ns in 15 minutes. The unload
-port has a register slice, since unload_tready, with its 6.0 ns input delay, fed 14 cell levels
-(commit 47407b5), and the bench has a sink that waits for tvalid, which catches the slice's one
-surviving hand mutant (3a84cfe). The main build restarted the top from synthesis with all of this
-(run 64). Its setup-repair stage reached -1.283 ns, and then -2.651 ns after its slew repair, on
-the path from bank 0's read port to its own read register: every register of the SRAMs' read-only
-ports was placed in the middle channel, on the far side of its SRAM from the port. The detailed
-route of that database was running at this stop. The clock tree is built for the clock-pin slew
-limit (8 pins over 150 ps at tt on placement parasitics, run 58), with skew of 0.945 ns by the
-flow's report against 0.7 ns (run 64). The diagonal unit, about 34,000 of the top's 54,293 cells
-against 6,000 planned, is the main source of the channel's wire. `make signoff` from a clean
-checkout has not yet reached the top. Every open item is listed in `signoff/pending` and in the
-table below.
+Since then setup is repaired in a stage of its own after global route, the unload port has a
+register slice (commit 47407b5), and the bench has a sink that waits for tvalid, which catches the
+slice's one surviving hand mutant (3a84cfe). Run 64's detailed route did not converge (33,050
+violations at its ninth iteration). Run 69 found why: the global-route stage's antenna repair had
+inserted 25,834 diodes on its estimate (97,346 cells against 69,806 after the clock tree), and the
+route began at 221,992 violations, against 115,822 for run 43, which had no antenna repair before
+detailed route. The top now repairs antennas by jumpers before detailed route and places diodes
+only on routed wires (4152b2a), routes with run 53's adjustments again (e5f5256), and its ECO
+rounds repair setup as well as hold on the extracted wires (6322264). In run 70, with all of
+this, the setup-repair stage ended at -1.319 ns (TNS -276.0 ns) on global-route parasitics, and
+the detailed route converges (161,357 violations at its first iteration, 250 at its seventeenth),
+but its tail takes about 15 minutes an iteration. It was still running at this stop, so the top
+has no routed database of the current netlist, and no antenna round, ECO or sign-off on it. The
+clock tree is built for the clock-pin slew limit (8 pins over 150 ps at tt on placement
+parasitics, run 58), with skew of 0.905 ns by the flow's report against 0.7 ns (run 69); that
+report sets early-derated arrivals against late-derated ones, and the project's own measure
+(late arrivals only, in the flat timing) has not yet run on a routed top. The diagonal unit,
+about 34,000 of the top's 54,293 cells against 6,000 planned, is the main source of the channel's
+wire. `make signoff` from a clean checkout has not yet reached the top. Every open item is listed
+in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -68,12 +72,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
-| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); in the main build at 4da19fe, -1.853 ns (TNS -531.0 ns) at the end of global route and -2.651 ns (TNS -306.0 ns) after the setup-repair stage, on global-route parasitics (run 64) | scratch and 4da19fe, runs 47 and 64 | open |
+| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); in the main build at 4152b2a, -2.026 ns (TNS -577.5 ns) at the end of global route and -1.319 ns (TNS -276.0 ns) after the setup-repair stage, on global-route parasitics (run 70; run 64 at 4da19fe: -2.651 ns) | scratch and 4152b2a, runs 47 and 70 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 56 | met for the partition, open for the top |
-| insertion delay | at most 6.0 ns from the corner pin | top's sinks 4.604 to 5.549 ns at ss after the setup-repair stage on global-route parasitics (run 64), 5.14 to 5.58 ns after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | 4da19fe and 6b23290, runs 58 and 64 | met on global-route parasitics, not yet on a routed top; estimate |
-| clock skew | within 0.7 ns across the core domain | 0.945 ns by the flow's report at ss after the setup-repair stage (run 64), 0.924 ns after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | 4da19fe, runs 42, 58 and 64 | open, estimate |
+| insertion delay | at most 6.0 ns from the corner pin | top's sinks 4.603 to 5.508 ns at ss after the setup-repair stage on global-route parasitics (run 69), 4.604 to 5.549 ns in run 64, 5.14 to 5.58 ns after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | e5f5256 and 6b23290, runs 58 and 69 | met on global-route parasitics, not yet on a routed top; estimate |
+| clock skew | within 0.7 ns across the core domain | 0.905 ns by the flow's report at ss after the setup-repair stage (run 69; early against late derates), 0.945 ns in run 64, 0.924 ns after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | e5f5256, runs 42, 58 and 69 | open, estimate |
 | clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47 | 6b23290, runs 56 and 58 | met for the partition, open for the top |
-| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round) | 1cfffa6 and ff11e9e, runs 53 and 54 | met for the partition; the top's antenna round did not finish |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round); the current netlist's route had 250 violations at its 17th iteration and was running at this stop (run 70) | 1cfffa6, ff11e9e and 4152b2a, runs 53, 54 and 70 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 12.5% of the core beside the macros on the new die | bea4eb1, run 40 | open: the range was never derived for the top |
