@@ -430,6 +430,53 @@ proc clock_top_after_tree {} {
   set block $::block
   set_max_fanout 1000000 [current_design]
 
+  # The tree builder left the clock pins of two clock gates on no net (run 71: one of the diagonal
+  # unit's row gates and a copy of a write-back gate, both on the register tap; none was open
+  # after repair_clock_inverters and both after clock_tree_synthesis, run 74), so that four
+  # registers took no clock and the final netlist failed the bench. Each such pin takes its clock
+  # from the register leaf buffer nearest to it, and a pin still open stops the stage.
+  set register_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match *dlclkp* [$master getName]]} {
+        lappend register_leaves $inst
+        break
+      }
+    }
+  }
+  foreach iterm $::register_pins {
+    if {[$iterm getNet] ne "NULL"} continue
+    lassign [iterm_location $iterm] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $register_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x / $::dbu - $x) + abs($leaf_y / $::dbu - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "clock_top: [iterm_name $iterm] is on no net after the tree, and no register leaf is left"
+    }
+    $iterm connect [[$best findITerm X] getNet]
+    puts [format "%s was on no net after the tree: now on %s, %.0f um away" \
+      [iterm_name $iterm] [$best getName] $best_distance]
+  }
+  set open {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend open [iterm_name $iterm]
+    }
+  }
+  if {[llength $open]} {
+    error "clock_top: [llength $open] clock pins on no net after the tree: [lrange $open 0 9]"
+  }
+
   # Trunk and partition H-tree, built only now because repair_clock_inverters moves every inverter
   # beside its load, which put the first ones 510 um from their drivers. The trunk runs north
   # along the west corridor and east along the middle channel to the taps at the band centre. The

@@ -118,11 +118,25 @@ iteration   run 43       run 69       run 70       run 70, minutes
 12          166          --           631          14.7
 14          --           --           388          16.7
 16          47           --           250          13.9
+20          --           --           109          4.5
+25          --           --           38           --
+end         0            --           10           --
 =========== ============ ============ ============ =====================
 
 Without the diodes the route converges, about two iterations behind run 43. Its tail is slow:
 from the 12th iteration each took 14 to 17 minutes, with the processor time only 1.5 to 2 times
-the elapsed time on 14 threads, so one or two workers hold each iteration. At iteration 10 the
+the elapsed time on 14 threads, so one or two workers hold each iteration. The stage ended after
+2 h 50 min with 10 violations, all shorts, 8 of them on met1, 8,208,289 um of wire and 745,938
+vias, and then found the routed wires over the antenna ratio on 1,721 nets and 2,081 pins:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 14:39:32, elapsed time = 02:50:02, memory = 10775.21 (MB), peak = 11386.48 (MB)
+   [INFO ANT-0002] Found 1721 net violations.
+   [INFO ANT-0001] Found 2081 pin violations.
+
+Four of the ten shorts are between a signal and a supply rail, one is on the scan-enable tree, and
+all lie in the middle channel. At iteration 10 the
 router's report held 1,674 markers (1,113 shorts, 558 metal spacing), all in the middle channel
 (y from 1,000 to 1,400 um), 290 of them in the 200 um square at (600, 1200) um.
 
@@ -155,3 +169,117 @@ TNS                             -595.0 ns                -3,270.5 ns
 =============================== ======================== ========================
 
 The smaller buffers cannot drive the channel's long nets in time, so the large ones stay.
+
+Counted in 20 um bins of the same database (cells without taps, fill and decap), the route's
+worst 200 um square, at (600, 1200) um, is 63.2% full, with 18 of its 100 bins over 80% and 131
+pins a bin; the whole hot area is 50.3% full (144 of 1,400 bins over 80%, 112 pins a bin), and the
+rest of the core 38.9% (94 pins a bin). The placement's density of 0.5 holds on average, but the
+repair buffers and the legaliser pack the middle channel's register and operand logic above it
+locally, which is where the route's last workers spend their iterations. Cell padding or a lower
+density there, judged at global route and by a short detailed-route probe, is the next step.
+
+A first probe (run 73, scratch, 12 threads) took run 70's setup-repair database, legalised it
+with one site of padding on each side of every cell (average displacement 1.1 um, largest
+110.8 um), routed it globally from scratch and started a detailed route:
+
+=============================== ======================== ========================
+figure                          run 70                   run 73, padded
+=============================== ======================== ========================
+setup, placement parasitics     -1.029 ns                -1.070 ns
+global-route wire               9.6 m (incremental)      10,194,515 um (fresh)
+violations, iteration 0         161,357                  152,724
+violations, iteration 1         122,294                  110,379
+violations, iteration 2         118,690                  106,363
+=============================== ======================== ========================
+
+Padding took 5 to 10% off the first iterations. The probe was stopped after its third iteration
+to free the cores for the sign-off below, so its effect on the tail is not known, and its fresh
+global route (-2.122 ns on its parasitics, before any repair) cannot be set against the stage's
+incremental one.
+
+Sign-off of the route before its antenna rounds (run 71)
+--------------------------------------------------------
+
+A scratch checkout of 6049c41 took run 70's detailed route (routed_unrepaired.odb, 10 route
+violations) as its last ECO database, with no antenna round and no ECO, ran the finish stage on
+the main build's partition views (filler, DEF, netlist, three extractions, GDS) and then
+``signoff run signoff/chol.toml -j 12`` with every check but drc and mutants (RTL unchanged
+since run 66):
+
+.. code-block:: text
+
+   PASS  lock, design, bench (15 of 15), coverage, grid, parasitics, corners, macros, exceptions, sdc, placement
+   OPEN  size         1 of 2 items passed
+   FAIL  structure    6 of 7 items passed
+           fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": u_diag.g_factor_row[6].g_factor_column[0].u_cell_gate.u_cell.CLK, u_write_back.g_buffer[1].g_column[1].u_gate.u_cell_clone26.CLK
+   FAIL  crossings    6 of 7 items passed
+           fail clocked/func: 4 registers whose clock pin can switch and takes no clock of the SDC: u_diag.g_factor_row[6].g_factor_column[0].entry[12], ...
+   FAIL  gatesim      11 of 22 items passed
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 53598.000 ns: case 0 tile 0 beat 2: ...
+   ERROR power        0 of 1 items passed
+           error run: the workload test=workload fails on the final netlist: ...
+   FAIL  equiv        5 of 6 items passed
+           fail clocks: 4 of 9361 registers' clocks and edges differ from the synthesised netlist: ...
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row chol:electrical: remove the row
+   OPEN  slack        42 of 45 items passed
+           fail setup/func/ss_100C_1v60: -2.6274 ns (at least 0), u_diag.factor_step[0]$_DFFE_PN0P_/Q to u_diag.factor_issue_b[16]$_DFF_P_/D; 1725 of 21537 endpoints miss, by 1179 ns in all
+           fail setup/shift/ss_100C_1v60: -0.83281 ns (at least 0), core_rst_n to quad_rst_n[1]$_DFF_P_/D; 2 of 21533 endpoints miss, by 1.663 ns in all
+           fail recovery/shift/ss_100C_1v60: -0.24813 ns (at least 0), core_rst_n to u_operands.op_ctl_ne[4]$_DFF_PN0_/RESET_B; 38 of 1145 endpoints miss, by 8.074 ns in all
+   FAIL  rtl          3 of 6 items passed
+   FAIL  constrained  14 of 19 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row chol:clocks: remove the row
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1721 nets break an antenna rule: ...
+
+What these lines show:
+
+- Two clock gates had their CLK pin on no net, so four registers behind them took no clock. The
+  synthesised netlist passes the bench (gatesim's 11 passing items), and the final one fails
+  every test from every start; power and ir stop on the same failing workload, and equiv, rtl,
+  crossings and constrained fail on the same four registers. equiv finds the logic otherwise
+  equal to the synthesised netlist.
+- Hold is met in both modes at every corner, and slew, capacitance and fanout meet their limits
+  (electrical), as do the clock pins' slews (clocks): the rows chol:electrical and chol:clocks
+  cover nothing any more and leave signoff/pending.
+- Setup misses by 2.627 ns at 1,725 endpoints (TNS -1,179 ns) on the extracted wires, against
+  -1.319 ns (TNS -276.0 ns) at the end of the setup-repair stage on global-route parasitics, and
+  -4.203 ns in run 47. The worst path runs in the diagonal unit, from factor_step to
+  factor_issue_b. No ECO round had run.
+- The antenna rule fails on 1,721 nets, which the antenna rounds were repairing in the main build
+  (10,076 diodes in the first round) while this record was written.
+
+The open clock pins (runs 74 and 75)
+------------------------------------
+
+A probe of the clock-tree stage (run 74, scratch, 4 threads) counted clock pins on no net after
+each step: none after placement, after flow/clock_top.tcl's trunk taps and gate copies, or after
+repair_clock_inverters; two after clock_tree_synthesis, the same two to the end of the stage.
+The tree builder drops them; why was not traced. flow/clock_top.tcl now connects any such pin
+to the register leaf buffer nearest it as the first step after the tree, and stops the stage if
+any instance's CLK pin is still on no net. Lifted out and run on the main build's clock-tree
+database, that check stops as it should:
+
+.. code-block:: text
+
+   Error: check_open.tcl, 14 clock_top: 2 clock pins on no net after the tree: {u_diag.g_factor_row\[6\].g_factor_column\[0\].u_cell_gate.u_cell/CLK} {u_write_back.g_buffer\[1\].g_column\[1\].u_gate.u_cell_clone26/CLK}
+
+The same probe with the reconnection (run 75, scratch, 8 threads):
+
+.. code-block:: text
+
+   OPENCLK after_cts: 2 {u_diag.g_factor_row\[6\].g_factor_column\[0\].u_cell_gate.u_cell} {u_write_back.g_buffer\[1\].g_column\[1\].u_gate.u_cell_clone26}
+   u_write_back.g_buffer\[1\].g_column\[1\].u_gate.u_cell_clone26/CLK was on no net after the tree: now on clkbuf_leaf_127_clock_tree_root_net_regs, 35 um away
+   u_diag.g_factor_row\[6\].g_factor_column\[0\].u_cell_gate.u_cell/CLK was on no net after the tree: now on clkbuf_leaf_743_clock_tree_root_net_regs, 21 um away
+   OPENCLK after_clock_top_after_tree: 0
+
+The main build's clock tree predates the fix, so the top starts again from its clock tree at the
+next build; every stage after it, the detailed route of run 70 included, is rebuilt.
+
+The partition's sign-off at the current RTL (run 76)
+----------------------------------------------------
+
+Run 71's levels check failed: the partition's passing sign-off (run 60) was made before the
+unload register slice changed rtl/stream_if.sv. ``signoff run signoff/mac_quad.toml -j 10`` ran
+again on the main build's partition (run 76).

@@ -53,8 +53,16 @@ only on routed wires (4152b2a), routes with run 53's adjustments again (e5f5256)
 rounds repair setup as well as hold on the extracted wires (6322264). In run 70, with all of
 this, the setup-repair stage ended at -1.319 ns (TNS -276.0 ns) on global-route parasitics, and
 the detailed route converges (161,357 violations at its first iteration, 250 at its seventeenth),
-but its tail takes about 15 minutes an iteration. It was still running at this stop, so the top
-has no routed database of the current netlist, and no antenna round, ECO or sign-off on it. The
+but its tail takes about 15 minutes an iteration. It ended after 2 h 50 min with 10 shorts and 1,721 nets
+over the antenna rule. A scratch sign-off of that route, before any antenna round or ECO (run 71,
+all checks but drc and mutants), met hold at every corner, the slew, capacitance and clock-pin
+slew limits, and missed setup by 2.627 ns at 1,725 endpoints. It also found a defect of the
+clock-tree stage: the tree builder had left the clock pins of two clock gates on no net, so four
+registers took no clock and the final netlist failed the bench, with equiv, rtl, crossings,
+constrained, power and ir failing on the same registers. flow/clock_top.tcl now reconnects such
+pins after the tree and stops the stage on any left open (runs 74 and 75); the top therefore
+starts again from its clock tree, and its antenna rounds, ECO and whole sign-off are still to
+come. The
 clock tree is built for the clock-pin slew limit (8 pins over 150 ps at tt on placement
 parasitics, run 58), with skew of 0.905 ns by the flow's report against 0.7 ns (run 69); that
 report sets early-derated arrivals against late-derated ones, and the project's own measure
@@ -72,11 +80,11 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
-| core clock, chol | 12.0 ns at ss with OCV | -4.203 ns at 2,335 of 19,457 endpoints (TNS -2,120 ns) in the first sign-off of a routed top, with no repair on its extracted wires (run 47, scratch); in the main build at 4152b2a, -2.026 ns (TNS -577.5 ns) at the end of global route and -1.319 ns (TNS -276.0 ns) after the setup-repair stage, on global-route parasitics (run 70; run 64 at 4da19fe: -2.651 ns) | scratch and 4152b2a, runs 47 and 70 | open |
-| hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol -0.032 ns at ff at 2 endpoints in its first routed sign-off (run 47, scratch) | runs 47 and 56 | met for the partition, open for the top |
+| core clock, chol | 12.0 ns at ss with OCV | -2.627 ns at 1,725 of 21,537 endpoints (TNS -1,179 ns) in the sign-off of run 70's route before its antenna rounds and ECO (run 71, scratch); -4.203 ns at 2,335 of 19,457 endpoints in the first sign-off of a routed top (run 47, scratch); in the main build at 4152b2a, -2.026 ns (TNS -577.5 ns) at the end of global route and -1.319 ns (TNS -276.0 ns) after the setup-repair stage, on global-route parasitics (run 70; run 64 at 4da19fe: -2.651 ns) | scratch and 4152b2a, runs 47, 70 and 71 | open |
+| hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol +0.040 ns, met at every corner in both modes in the sign-off of run 70's route before its ECO (run 71, scratch), -0.032 ns at ff in run 47 | runs 56 and 71 | met for the partition; met for the top in a scratch sign-off of a defective route (see the status) |
 | insertion delay | at most 6.0 ns from the corner pin | top's sinks 4.603 to 5.508 ns at ss after the setup-repair stage on global-route parasitics (run 69), 4.604 to 5.549 ns in run 64, 5.14 to 5.58 ns after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | e5f5256 and 6b23290, runs 58 and 69 | met on global-route parasitics, not yet on a routed top; estimate |
 | clock skew | within 0.7 ns across the core domain | 0.905 ns by the flow's report at ss after the setup-repair stage (run 69; early against late derates), 0.945 ns in run 64, 0.924 ns after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | e5f5256, runs 42, 58 and 69 | open, estimate |
-| clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47 | 6b23290, runs 56 and 58 | met for the partition, open for the top |
+| clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47; the sign-off's clocks check finds no clock pin over on run 70's route (run 71, scratch) | 6b23290 and 4152b2a, runs 56, 58 and 71 | met for the partition; met for the top in a scratch sign-off |
 | global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round); the current netlist's route had 250 violations at its 17th iteration and was running at this stop (run 70) | 1cfffa6, ff11e9e and 4152b2a, runs 53, 54 and 70 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
@@ -94,7 +102,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir (runs 51 and 56), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
-| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked | 1cfffa6, runs 47 and 56 | met for the partition; open for the top |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked; run 70's route before its antenna rounds (run 71, scratch, drc not run): 10 route shorts, 7 of them seen by lvs, and 1,721 nets over the antenna rule; electrical passes | 1cfffa6 and 4152b2a, runs 47, 56 and 71 | met for the partition; open for the top |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
