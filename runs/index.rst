@@ -82,7 +82,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 68  chol         scratch    placed        -1.850    -886.6     --     --       --      -- / --                032
 69  chol         e5f5256    detail route  -1.373    -204.3     +0.052 0        182,185 -- / 100,096           033
 70  chol         4152b2a    detail route  -1.319    -276.0     +0.051 0        10      -- / --                033
-71  chol         scratch    sign-off      -2.627    -1,179     +0.040 --       10      8.70 mm2 / 54,283      033
+71  chol         scratch    sign-off      -2.627    -1,179     +0.040 --       10      4.01 mm2 / 72,365      033
 72  chol         scratch    placed        -5.420    -3,270.5   --     --       --      3.71 mm2 / --          033
 73  chol         scratch    detail route  --        --         --     0        106,363 -- / --                033
 74  chol         scratch    clock tree    --        --         --     --       --      -- / --                033
