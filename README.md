@@ -94,7 +94,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | a293a8f, bench workload | met; the locked goal states 3,000 (MAC_COLS = 2) |
 | trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | a293a8f, bench workload | met; the locked goal states 16 (MAC_COLS = 2) |
 | cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 54,293 with the unload register slice (53,780 before, ebfc1a2, run 26) | 47407b5, run 64 | open: the diagonal unit |
-| cells, 4 x partition + top | about 87,000 placed | about 181,600: 26,880 per partition without taps and filler (run 50) and 74,049 in the top's routed scratch database (run 47) | a753965, runs 47 and 50 | open |
+| cells, 4 x partition + top | about 87,000 placed | about 179,900: 26,880 per partition without taps and filler (run 50) and 72,365 in the top's routed scratch database of run 71 (74,049 in run 47) | a753965 and 4152b2a, runs 50 and 71 | open |
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only), with the waiting unload sink | 3a84cfe, run 66 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20, and the one surviving hand mutant of the unload slice now caught | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
