@@ -233,7 +233,9 @@ since run 66):
    FAIL  antenna      0 of 1 items passed
            fail nets: 1721 nets break an antenna rule: ...
 
-The finish stage counted 72,365 cells without taps and filler (871,233 um2, 15.7% of the core
+The finish stage's picture (doc/images/chol_routed.png) shows the logic in the middle channel
+between the SRAM rows, where the route spent its last iterations, with the west and east
+corridors nearly empty. The finish stage counted 72,365 cells without taps and filler (871,233 um2, 15.7% of the core
 beside the macros) and a design area of 4,006,776 um2.
 
 What these lines show:

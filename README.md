@@ -9,8 +9,10 @@ multiply-accumulate grid is a hardened partition, `mac_quad`, placed four times.
 
 ![chol routed](doc/images/chol_routed.png)
 
-The top routed on the 3298.2 x 2638.4 um die at a placement density of 0.5 (run 43's route, taken
-through the finish stage in a scratch checkout as run 47, on earlier views of the partition).
+The top routed on the 3298.2 x 2638.4 um die at a placement density of 0.5: run 70's detailed
+route before its antenna rounds, taken through the finish stage in a scratch checkout (run 71).
+The logic fills the middle channel between the SRAM rows, where the route spent its last
+iterations, and leaves the west and east corridors nearly empty.
 
 ![chol placed](doc/images/chol_placed.png)
 
