@@ -287,4 +287,39 @@ The partition's sign-off at the current RTL (run 76)
 
 Run 71's levels check failed: the partition's passing sign-off (run 60) was made before the
 unload register slice changed rtl/stream_if.sv. ``signoff run signoff/mac_quad.toml -j 10`` ran
-again on the main build's partition (run 76).
+again on the main build's partition (run 76), into build/signoff/mac_quad, where the top's levels
+check reads it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mac_quad: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The run 75 probe's stage ended at -0.792 ns (TNS -58.3 ns) with hold at +0.046 ns at ff, against
+the main build's -0.844 ns (TNS -71.4 ns) and +0.050 ns.
+
+The antenna round (run 70)
+--------------------------
+
+The main build's first antenna round on run 70's route inserted 10,076 diodes for its 1,721 nets,
+again with several on nets that already had one:
+
+.. code-block:: text
+
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO GRT-0015] Inserted 10076 diodes.
+
+It was stopped before its detailed route, since the clock-tree fix above starts the top again.
+Ten thousand diodes in a routed middle channel are the same load that stopped run 69's route, so
+the antenna repair still has to change before the top can route in one session: fewer diodes a
+net, or the long nets broken by buffers before detailed route. The main build restarted the top
+from its clock tree at cc74bbf (run 77), which was running at this stop.
+
+Not run or not finished
+-----------------------
+
+- No antenna round, ECO or finish stage of the current netlist has completed in the main build,
+  and no whole sign-off of the top has run. Run 71 left out drc and mutants.
+- The flat timing, the target checks and the scan shift simulation were not run on the routed
+  top.
+- Run 73's padding probe stopped after three iterations, and run 72 ran only the placement stage.

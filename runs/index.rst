@@ -87,6 +87,8 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 73  chol         scratch    detail route  --        --         --     0        106,363 -- / --                033
 74  chol         scratch    clock tree    --        --         --     --       --      -- / --                033
 75  chol         scratch    clock tree    --        --         --     --       --      -- / --                033
+76  mac_quad     cc74bbf    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   033
+77  chol         cc74bbf    clock tree    --        --         --     --       --      -- / --                033
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

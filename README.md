@@ -63,8 +63,10 @@ clock-tree stage: the tree builder had left the clock pins of two clock gates on
 registers took no clock and the final netlist failed the bench, with equiv, rtl, crossings,
 constrained, power and ir failing on the same registers. flow/clock_top.tcl now reconnects such
 pins after the tree and stops the stage on any left open (runs 74 and 75); the top therefore
-starts again from its clock tree, and its antenna rounds, ECO and whole sign-off are still to
-come. The
+starts again from its clock tree (run 77, running at this stop), and its antenna rounds, ECO and
+whole sign-off are still to come. The first antenna round on run 70's route had inserted 10,076
+diodes for its 1,721 nets, as much load as the diodes that stopped run 69's route. The
+partition's sign-off passes again at the current RTL (run 76). The
 clock tree is built for the clock-pin slew limit (8 pins over 150 ps at tt on placement
 parasitics, run 58), with skew of 0.905 ns by the flow's report against 0.7 ns (run 69); that
 report sets early-derated arrivals against late-derated ones, and the project's own measure
