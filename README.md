@@ -34,7 +34,8 @@ Setup is met by 0.166 ns at ss and hold by 0.072 ns at ff. The ECO now runs in t
 extraction between them, and the second round repaired the slew and capacitance pins that the
 first round's antenna diodes had broken (15 and 3 at ss in run 51). The ECO stage keeps every
 net's stored guides and reroutes around the changed cells only. The main build now holds that
-database, and its sign-off there passes too (run 60).
+database, and its sign-off there passes too (run 60), and again at the current RTL, after the
+top's unload register slice (run 76).
 
 The top's detailed route converges on the 3298.2 x 2638.4 um die at a placement density of 0.5
 (run 53: 0 violations after 35 iterations and 3 h 45 min), but that route's antenna round moved
