@@ -37,8 +37,8 @@ ifeq ($(LEVEL),chol)
 	  -- $(OPENROAD) flow/repair_top.tcl
 	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/routed_unrepaired.odb $(BUILD_DIR)/setup_repair.odb flow/route_top.tcl $(ROUTE_SETTINGS) $(BACKEND) \
 	  -- $(OPENROAD) flow/route_top.tcl
-	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.tcl flow/reroute.tcl $(ROUTE_SETTINGS) $(BACKEND) \
-	  -- $(OPENROAD) flow/antenna_top.tcl
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed_unrepaired.odb flow/antenna_top.sh flow/antenna_top.tcl flow/reroute.tcl $(ROUTE_SETTINGS) $(BACKEND) \
+	  -- flow/antenna_top.sh $(OPENROAD)
 else
 	$(STAGE) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/reroute.tcl $(BACKEND) \
 	  -- $(OPENROAD) flow/detail_route.tcl
