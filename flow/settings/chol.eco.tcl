@@ -9,4 +9,12 @@ source flow/settings/chol.route.tcl
 # -1.373 ns (TNS -204.3 ns) in flow/repair_top.tcl; the rounds here repeat it on the parasitics of
 # the detailed route, with hold at the fast corner, so that the top is not handed over with the
 # misses of a global-route estimate.
-set setup_repair 1
+# On run 70's route that repair does not run (run 83, probes on flow/eco.tcl with these settings):
+# its first pin swap stopped the session in the global router's net callback
+# (grt::GlobalRouter::addDirtyNet, signal 11), since no global route is loaded in an ECO session;
+# without pin swaps its first buffering did the same in grt::GlobalRouter::getPinGridPositions;
+# with global_route -start_incremental ahead of the repair, the resizer could not build a
+# buffering tree from the empty global routes (RSZ-0074), and without buffering moves its first
+# gate clone stopped on the same error. The rounds repair hold, slew and capacitance only, as before
+# 6322264, until the ECO session loads a global route that the resizer can use.
+set setup_repair 0
