@@ -89,6 +89,11 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 75  chol         scratch    clock tree    --        --         --     --       --      -- / --                033
 76  mac_quad     cc74bbf    sign-off      +0.166    0          +0.072 --       0       207,072 um2 / 26,883   033
 77  chol         cc74bbf    clock tree    --        --         --     --       --      -- / --                033
+78  chol         41e27a7    detail route  -1.319    -157.6     +0.050 0        154     -- / --                034
+79  chol         scratch    detail route  -1.360    -170.1     +0.050 0        118,534 -- / --                034
+81  chol         scratch    antenna round --        --         --     --       52,244  -- / --                034
+82  chol         scratch    antenna round --        --         --     --       31,615  -- / --                034
+83  chol         scratch    ECO           -2.627    --         --     --       --      -- / --                034
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

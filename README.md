@@ -63,10 +63,23 @@ slew limits, and missed setup by 2.627 ns at 1,725 endpoints. It also found a de
 clock-tree stage: the tree builder had left the clock pins of two clock gates on no net, so four
 registers took no clock and the final netlist failed the bench, with equiv, rtl, crossings,
 constrained, power and ir failing on the same registers. flow/clock_top.tcl now reconnects such
-pins after the tree and stops the stage on any left open (runs 74 and 75); the top therefore
-starts again from its clock tree (run 77, running at this stop), and its antenna rounds, ECO and
-whole sign-off are still to come. The first antenna round on run 70's route had inserted 10,076
-diodes for its 1,721 nets, as much load as the diodes that stopped run 69's route. The
+pins after the tree and stops the stage on any left open (runs 74 and 75).
+
+The top was routed again from its clock tree at 41e27a7 (run 78): -0.792 ns after the tree with no
+clock pin left open, -1.319 ns (TNS -157.6 ns) after the setup-repair stage, and a detailed route
+that follows run 70's (154 violations at its 22nd iteration) with a tail of 13 to 22 minutes an
+iteration on one worker, at two spots of the channel's west part; it was still running at this
+stop. An antenna round after detailed route proved to be another detailed route of about the same
+size: the router keeps every wired net for three iterations, so the 1,960 rerouted diode nets end
+in shorts against fixed wires (73,567 violations after the round's first iteration, run 82), and
+a route there can stop on a pin without an access point (DRT-1231). The rounds now run as steps
+in sessions of their own at a 10% margin (7,289 diodes against 10,076) and start a stopped route
+again (c3bfd4c), not yet run to the end on the top. The top's ECO rounds cannot repair setup on a
+routed top: the resizer stops the session in the global router, which an ECO session does not
+load (run 83), so they repair hold, slew and capacitance only again (a358e4b). A placement density
+of 0.4 helped the placement and the tree but left the setup repair and the route's first
+iterations where 0.5 has them (run 79). Record 034 holds these runs. The antenna rounds, ECO and
+whole sign-off of the top are still to come. The
 partition's sign-off passes again at the current RTL (run 76). The
 clock tree is built for the clock-pin slew limit (8 pins over 150 ps at tt on placement
 parasitics, run 58), with skew of 0.905 ns by the flow's report against 0.7 ns (run 69); that
@@ -85,12 +98,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-off after the second ECO round (run 56); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6, run 56 | met |
-| core clock, chol | 12.0 ns at ss with OCV | -2.627 ns at 1,725 of 21,537 endpoints (TNS -1,179 ns) in the sign-off of run 70's route before its antenna rounds and ECO (run 71, scratch); -4.203 ns at 2,335 of 19,457 endpoints in the first sign-off of a routed top (run 47, scratch); in the main build at 4152b2a, -2.026 ns (TNS -577.5 ns) at the end of global route and -1.319 ns (TNS -276.0 ns) after the setup-repair stage, on global-route parasitics (run 70; run 64 at 4da19fe: -2.651 ns) | scratch and 4152b2a, runs 47, 70 and 71 | open |
+| core clock, chol | 12.0 ns at ss with OCV | -2.627 ns at 1,725 of 21,537 endpoints (TNS -1,179 ns) in the sign-off of run 70's route before its antenna rounds and ECO (run 71, scratch); -4.203 ns at 2,335 of 19,457 endpoints in the first sign-off of a routed top (run 47, scratch); in the main build at 4152b2a, -2.026 ns (TNS -577.5 ns) at the end of global route and -1.319 ns (TNS -276.0 ns) after the setup-repair stage, on global-route parasitics (run 70; run 64 at 4da19fe: -2.651 ns); at 41e27a7 -1.319 ns (TNS -157.6 ns) after that stage (run 78); the ECO rounds' setup repair stops on a routed top (run 83) and is off again | scratch, 4152b2a and 41e27a7, runs 47, 70, 71, 78 and 83 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-off (run 56); chol +0.040 ns, met at every corner in both modes in the sign-off of run 70's route before its ECO (run 71, scratch), -0.032 ns at ff in run 47 | runs 56 and 71 | met for the partition; met for the top in a scratch sign-off of a defective route (see the status) |
 | insertion delay | at most 6.0 ns from the corner pin | top's sinks 4.603 to 5.508 ns at ss after the setup-repair stage on global-route parasitics (run 69), 4.604 to 5.549 ns in run 64, 5.14 to 5.58 ns after the clock tree of 6b23290 (run 58, scratch), 4.989 to 5.945 ns with the earlier tree (run 49), 5.020 to 6.078 ns before the gate copies (run 43); partition port registers at a mean of 1.958 ns inside the partition (run 42) | e5f5256 and 6b23290, runs 58 and 69 | met on global-route parasitics, not yet on a routed top; estimate |
 | clock skew | within 0.7 ns across the core domain | 0.905 ns by the flow's report at ss after the setup-repair stage (run 69; early against late derates), 0.945 ns in run 64, 0.924 ns after the clock tree of 6b23290 (run 58, scratch), 0.956 ns with the earlier tree (run 49), 1.058 ns before the clock gates were copied (run 43); 0.232 ns inside the partition by the sign-off's figure (run 42) | e5f5256, runs 42, 58 and 69 | open, estimate |
 | clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: 8 pins over 150 ps at tt (worst 175 ps) and 343 over at ss with the tree of 6b23290 on placement parasitics (run 58, scratch), 963 ps at 5,158 pins in the routed scratch of run 47; the sign-off's clocks check finds no clock pin over on run 70's route (run 71, scratch) | 6b23290 and 4152b2a, runs 56, 58 and 71 | met for the partition; met for the top in a scratch sign-off |
-| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round); the current netlist's route had 250 violations at its 17th iteration and was running at this stop (run 70) | 1cfffa6, ff11e9e and 4152b2a, runs 53, 54 and 70 | met for the partition; open for the top |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40, 43, 52, 62 and 64), and 0 route violations after 35 iterations in the main build (run 53, before its antenna round); run 70's route ended with 10 shorts after 30 iterations; at 41e27a7, 0 overflow and 154 violations at the route's 22nd iteration, running at this stop (run 78) | 1cfffa6, ff11e9e, 4152b2a and 41e27a7, runs 53, 54, 70 and 78 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% | 50.2% of the core when placement starts, 55.9% in the database of run 42 (own check) | bea4eb1, run 42 | met |
 | top utilization (own floorplan check) | the settings' 40 to 65% | 12.5% of the core beside the macros on the new die | bea4eb1, run 40 | open: the range was never derived for the top |
@@ -107,7 +120,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
 | flat timing, partition port budgets | non-negative in all four placements | worst +0.186 ns on placed databases with ideal clocks | c87faaf | estimate; routed views not yet made |
 | static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir (runs 51 and 56), 0.0076% (0.137 mV) from its met4 pins as ideal supplies on run 42's | runs 42 and 51 | met for the partition alone; the top passes ir in its scratch sign-off (run 47), with ideal supplies on its met5 pins |
-| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked; run 70's route before its antenna rounds (run 71, scratch, drc not run): 10 route shorts, 7 of them seen by lvs, and 1,721 nets over the antenna rule; electrical passes | 1cfffa6 and 4152b2a, runs 47, 56 and 71 | met for the partition; open for the top |
+| DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol: the first routed sign-off (run 47, scratch) found 579 nets over the antenna rule (no antenna round had run) and 187 faults at the partition's edge, from views and GDS of two different partition databases; its drc passed, with the macros as black boxes and density not checked; run 70's route before its antenna rounds (run 71, scratch, drc not run): 10 route shorts, 7 of them seen by lvs, and 1,721 nets over the antenna rule; electrical passes; an antenna round on that route takes 7,289 diodes at a 10% margin and routes again about as much as a whole detailed route (runs 81 and 82, scratch) | 1cfffa6, 4152b2a and c3bfd4c, runs 47, 56, 71, 81 and 82 | met for the partition; open for the top |
 
 Two locked goals of the top level state the figures of MAC_COLS = 2; at MAC_COLS = 1 the
 requirements accept 32 and 5,000 cycles, so these stand as pending items with that reason.
