@@ -182,6 +182,9 @@ Runs left running at the record
 - Run 80 (scratch): once run 78's route is written, its finish and sign-off (every check but drc
   and mutants), the flat timing, the target checks and the scan shift simulation, in a scratch
   checkout of 41e27a7.
+- Run 84 (scratch, 10 threads): run 78's setup-repair database legalised with one site of padding
+  on each side of every cell, routed globally again and in detail for up to 30 iterations, to set
+  its iterations against run 78's where the tail begins (run 73 had tried this for three).
 
 At about 15 minutes an iteration, run 78's route ends after the time that this session has left
 for its antenna rounds, so the main build's first antenna round with flow/antenna_top.sh was not
