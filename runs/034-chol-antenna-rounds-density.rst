@@ -59,8 +59,8 @@ net37470. In the setup-repair database the first square holds 519 cells over 58.
 1,836 signal pins, the second 497 cells over 63.2% with 1,756; clock_gate_668_net is the output of
 a clkbuf_16 at (583, 1202) um with two sinks within 42 um, row_data[0] an inv_1 with six loads
 within 31 um, and net37470 a clkbuf_8 repair buffer with eight (scratch probe on run 78's
-setup-repair database). The route was still running when this record was written, at its 23rd
-iteration, with about 15 minutes an iteration.
+setup-repair database). The route was still running when this record was written, in its 23rd
+iteration.
 
 What an antenna round costs (run 81)
 ------------------------------------
@@ -184,7 +184,13 @@ Runs left running at the record
   checkout of 41e27a7.
 - Run 84 (scratch, 10 threads): run 78's setup-repair database legalised with one site of padding
   on each side of every cell, routed globally again and in detail for up to 30 iterations, to set
-  its iterations against run 78's where the tail begins (run 73 had tried this for three).
+  its iterations against run 78's where the tail begins (run 73 had tried this for three). By this
+  stop: -0.935 ns before and -1.008 ns after the padding on placement parasitics, -2.178 ns on its
+  fresh global route (10,360,225 um), and 153,132, 110,784, 105,659 and 35,467 violations after
+  iterations 0 to 3, against run 78's 160,580, 121,843, 117,223 and 40,917.
+
+Run 78's 23rd iteration had not ended after 70 minutes at this stop (its 22nd ended at about
+05:18 by the machine's clock).
 
 At about 15 minutes an iteration, run 78's route ends after the time that this session has left
 for its antenna rounds, so the main build's first antenna round with flow/antenna_top.sh was not
