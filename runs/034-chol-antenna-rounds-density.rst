@@ -189,8 +189,8 @@ Runs left running at the record
   fresh global route (10,360,225 um), and 153,132, 110,784, 105,659 and 35,467 violations after
   iterations 0 to 3, against run 78's 160,580, 121,843, 117,223 and 40,917.
 
-Run 78's 23rd iteration had not ended after 70 minutes at this stop (its 22nd ended at about
-05:18 by the machine's clock).
+Run 78's 23rd iteration had not ended after about an hour at this stop (its 22nd ended between
+05:18 and 05:33 by the machine's clock, and at 06:27 the log still showed no 23rd result).
 
 At about 15 minutes an iteration, run 78's route ends after the time that this session has left
 for its antenna rounds, so the main build's first antenna round with flow/antenna_top.sh was not
