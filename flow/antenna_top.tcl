@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 # 6,453 at none (run 81, probes). At 10% a rerouted wire keeps some room under the rule.
 set antenna_margin 10
 
+# Iterations of each round's route: 16, as in flow/route_top.tcl. The ECO rounds after the antenna
+# rounds route again, and the iterations past the 16th of a top route take 13 to 22 minutes each on
+# one worker for a few hundred violations (run 78).
+set route_iterations 16
+
 switch -- $step {
   repair {
     file delete $build/antenna_clean

@@ -18,3 +18,8 @@ source flow/settings/chol.route.tcl
 # gate clone stopped on the same error. The rounds repair hold, slew and capacitance only, as before
 # 6322264, until the ECO session loads a global route that the resizer can use.
 set setup_repair 0
+
+# Iterations of each round's detailed route: 16, as in the top's route and antenna rounds
+# (flow/route_top.tcl), where each iteration past the 16th took 13 to 22 minutes on one worker for a
+# few hundred violations (run 78).
+set eco_route_iterations 16
