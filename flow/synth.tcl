@@ -39,8 +39,10 @@ foreach pattern $keep_registers {
   setattr -set keep 1 w:$pattern %ci1:+\[Q\] t:*dff* %i
 }
 
-# Coarse synthesis, flat, with Booth multipliers and no ABC yet
-synth -top $top -flatten -booth -noabc
+# Coarse synthesis, flat, with Booth multipliers and no ABC yet. State registers keep the RTL's
+# encoding: the FSM pass made five of the top's state machines one-hot, and sign-off's rtl check,
+# which pairs registers by name, then found 1,702 registers' next states unequal (run 80).
+synth -top $top -flatten -booth -noabc -nofsm
 yosys rename -wire
 opt -purge
 
