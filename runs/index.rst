@@ -94,6 +94,12 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 81  chol         scratch    antenna round --        --         --     --       52,244  -- / --                034
 82  chol         scratch    antenna round --        --         --     --       31,615  -- / --                034
 83  chol         scratch    ECO           -2.627    --         --     --       --      -- / --                034
+80  chol         scratch    sign-off      -2.698    -782       -0.004 --       295     3.93 mm2 / 72,700      035
+84  chol         scratch    detail route  --        --         --     0        35,467  -- / --                035
+85  chol         c306bc5    detail route  -1.319    -157.6     +0.050 0        317     -- / --                035
+86  chol         scratch    ECO           -1.160    -105.4     +0.006 --       --      -- / --                035
+87  chol         scratch    antenna round -1.160    -105.4     --     --       --      -- / --                035
+88  chol         7037749    synthesis     --        --         --     --       --      -- / 54,263            035
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
