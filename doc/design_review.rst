@@ -32,7 +32,7 @@ R6   a ring reset 1 ns before the core loads a        serious  crossing data reg
 R7   a ring byte in the first cycle after             serious  setup registers live in the ring domain and are  ``test=setup``,
      ``ring_rst_n`` rises is lost; a setup write               copied after each change and each core reset;    ``test=ring_reset``
      during a core reset is never acknowledged                 the ring stays idle 4 cycles after its reset
-R8   a registered ``scan_en`` shifts chain data into  serious  ``scan_en`` and ``test_mode`` are buffered nets,  scan shift simulation on
+R8   a registered ``scan_en`` shifts chain data into  serious  ``scan_en`` and ``test_mode`` are buffered nets, scan shift simulation on
      the enable or takes extra capture clocks                  exempt from the port-register rule               the final netlist
 R9   with lookahead, the matrix left by a failed      minor    after a failure no diagonal or panel task of     ``test=pivot`` (gap 0 and
      pivot depends on ``ISSUE_GAP``                            that step or later issues, every earlier task    a large gap)
@@ -94,7 +94,7 @@ T4   the plan derives no cycle budget; a diagonal     serious  the cycle model g
                                                                bring it to 2,430 (2,637 at 200)
 T5   a slot that starts 17 cycles after its choice    serious  a start at S + 17 moves to S + 18                ``test=gaps`` (odd gaps)
      puts its first A read on the last preload read
-T6   saturated entries make the pivot as low as       serious  the column sums and pivot are held in 60 bits   diagonal unit test
+T6   saturated entries make the pivot as low as       serious  the column sums and pivot are held in 60 bits    diagonal unit test
      -2^51, which wraps in 50 bits
 T7   the end rule holds in the first cycle of a load  serious  the end also needs every tile of the size loaded ``test=backpressure``
 T8   a 4-cycle core reset can pass between two ring   serious  the core reset is at least 16 core cycles, and   ``test=core_reset``
@@ -102,7 +102,8 @@ T8   a 4-cycle core reset can pass between two ring   serious  the core reset is
                                                                acknowledge to be low after its own reset
 T9   a W that waits for its buffer could block the    minor    a write counts as waiting only once requested,   ``test=gaps`` (gap 200)
      tasks that release it                                     and W is requested only when allowed
-T10  IRQ_CLEAR meeting done, IRQ_CLEAR when finished, minor    each outcome is stated in the interface          ``test=ring``, ``test=setup``
-     setup arriving with the first load beat and an
-     UPDATE_GAP past 255 had no stated outcome
+T10  IRQ_CLEAR meeting done, IRQ_CLEAR when           minor    each outcome is stated in the interface          ``test=ring``, ``test=setup``
+     finished, setup arriving with the first load
+     beat and an UPDATE_GAP past 255 had no stated
+     outcome
 ==== ================================================ ======== ================================================ ==========================

@@ -68,25 +68,25 @@ tile's scale, which is the overflow of the second review's first case.
 Units
 -----
 
-============== ========= =====================================================================
-unit           level     job
-============== ========= =====================================================================
-``mac_quad``   partition 4 grid rows by ``MAC_COLS`` MACs, two accumulator sets of 4 / ``MAC_COLS``
-                         40-bit accumulators per MAC, a 16-entry preload staging register, readout rounding
-``bank_ctrl``  top       four 512x32 banks, two 256x32 panel buffers, port arbitration, tile
-                         exponents in flops
-``operand_dist`` top     A, B and preload reads on the task schedule, capture at the SRAM pins,
-                         channel registers to the partitions, A shift by the alignment excess
-``core_ctrl``  top       matrix state (idle, loading, factoring, finished), setup in force,
-                         interrupt, status
-``write_back`` top       readout control, leading sign count across partitions, rd_shift, a
-                         two-tile write buffer, exponent, bank and panel buffer writes
-``diag_unit``  top       diagonal factorization, pivot reciprocals, W = L^-1
-``task_seq``   top       tile scoreboard, task choice and issue, ``ISSUE_GAP``, buffer release,
-                         failed-pivot stop, done and error
-``stream_if``  top       AXI4-Stream load and unload
-``ring_node``  top, ring 8-bit register ring, setup and status registers, crossings to the core
-============== ========= =====================================================================
+================ ========= =====================================================================
+unit             level     job
+================ ========= =====================================================================
+``mac_quad``     partition 4 grid rows by ``MAC_COLS`` MACs, two accumulator sets of 4 / ``MAC_COLS``
+                           40-bit accumulators per MAC, a 16-entry preload staging register, readout rounding
+``bank_ctrl``    top       four 512x32 banks, two 256x32 panel buffers, port arbitration, tile
+                           exponents in flops
+``operand_dist`` top       A, B and preload reads on the task schedule, capture at the SRAM pins,
+                           channel registers to the partitions, A shift by the alignment excess
+``core_ctrl``    top       matrix state (idle, loading, factoring, finished), setup in force,
+                           interrupt, status
+``write_back``   top       readout control, leading sign count across partitions, rd_shift, a
+                           two-tile write buffer, exponent, bank and panel buffer writes
+``diag_unit``    top       diagonal factorization, pivot reciprocals, W = L^-1
+``task_seq``     top       tile scoreboard, task choice and issue, ``ISSUE_GAP``, buffer release,
+                           failed-pivot stop, done and error
+``stream_if``    top       AXI4-Stream load and unload
+``ring_node``    top, ring 8-bit register ring, setup and status registers, crossings to the core
+================ ========= =====================================================================
 
 ``MAC_COLS`` is a constant of ``chol_pkg`` shared by ``chol`` and ``mac_quad``. The RTL works at 1 and
 at 2, and the constant is 1 (see Cell count). The timing section below gives the grid at 2, and the
@@ -331,41 +331,41 @@ pins at the next edge, and read data returns on the shared ``rdata[127:0]`` with
 in a cycle in which a B read uses that port. The 36 tile exponents sit in ``bank_ctrl`` with
 combinational read ports and write ports for ``stream_if``, ``write_back`` and ``diag_unit``.
 
-==================== ================ ==================================================================
-signal               from, to         meaning
-==================== ================ ==================================================================
+===================== ================ ==================================================================
+signal                from, to         meaning
+===================== ================ ==================================================================
 ``tiles_loaded[5:0]`` stream_if,       tiles completely written, in load order
-                     task_seq
-``load_first``       stream_if,       pulse: first beat of a matrix accepted
-                     core_ctrl
-``load_done``        stream_if,       pulse: last tile written
-                     core_ctrl
-``unload_done``      stream_if,       pulse: last unload beat accepted
-                     core_ctrl
-``load_enable``      core_ctrl,       load beats may be accepted (idle with setup in force, or loading)
-                     stream_if
-``unload_enable``    core_ctrl,       the factor may be unloaded (finished)
-                     stream_if
-``size[3:0]``        core_ctrl        size in force (1 to 8)
-``issue_gap[7:0]``   core_ctrl,       ISSUE_GAP in force
-                     task_seq
-``factor_start``     core_ctrl,       pulse: a new matrix starts; clear the scoreboard
-                     task_seq
-``factor_end``       task_seq,        pulse: the factorization has ended
-                     core_ctrl
-``factor_error``     task_seq,        with ``factor_end``: a pivot failed at ``fail_column[5:0]``
-                     core_ctrl
-``update_gap[7:0]``  task_seq,        smallest update issue interval of this matrix, 255 if none
-                     core_ctrl
-``diag_start``       task_seq,        pulse: factor diagonal ``diag_step[2:0]``, ``diag_last`` for k = T-1
-                     diag_unit
-``diag_w_allowed``   task_seq,        buffer ``diag_step`` mod 2 is free for W
-                     diag_unit
-``diag_done``        diag_unit,       pulse: L written (and W unless last), W exponent on ``diag_w_exp``
-                     task_seq
-``diag_fail``        diag_unit,       pulse: pivot of column ``diag_fail_column[2:0]`` not positive
-                     task_seq
-==================== ================ ==================================================================
+                      task_seq
+``load_first``        stream_if,       pulse: first beat of a matrix accepted
+                      core_ctrl
+``load_done``         stream_if,       pulse: last tile written
+                      core_ctrl
+``unload_done``       stream_if,       pulse: last unload beat accepted
+                      core_ctrl
+``load_enable``       core_ctrl,       load beats may be accepted (idle with setup in force, or loading)
+                      stream_if
+``unload_enable``     core_ctrl,       the factor may be unloaded (finished)
+                      stream_if
+``size[3:0]``         core_ctrl        size in force (1 to 8)
+``issue_gap[7:0]``    core_ctrl,       ISSUE_GAP in force
+                      task_seq
+``factor_start``      core_ctrl,       pulse: a new matrix starts; clear the scoreboard
+                      task_seq
+``factor_end``        task_seq,        pulse: the factorization has ended
+                      core_ctrl
+``factor_error``      task_seq,        with ``factor_end``: a pivot failed at ``fail_column[5:0]``
+                      core_ctrl
+``update_gap[7:0]``   task_seq,        smallest update issue interval of this matrix, 255 if none
+                      core_ctrl
+``diag_start``        task_seq,        pulse: factor diagonal ``diag_step[2:0]``, ``diag_last`` for k = T-1
+                      diag_unit
+``diag_w_allowed``    task_seq,        buffer ``diag_step`` mod 2 is free for W
+                      diag_unit
+``diag_done``         diag_unit,       pulse: L written (and W unless last), W exponent on ``diag_w_exp``
+                      task_seq
+``diag_fail``         diag_unit,       pulse: pivot of column ``diag_fail_column[2:0]`` not positive
+                      task_seq
+===================== ================ ==================================================================
 
 ``ring_node`` holds the ring domain and both sides of the two crossings. Towards the core it gives
 the setup copy (``setup_size``, ``setup_gap``, ``setup_irq_enable``) with a one-cycle ``setup_new``
@@ -379,14 +379,14 @@ because a core reset can cut a request after one cycle while the ring side still
 Clocks, resets and modes
 ------------------------
 
-=========== ============ ================== ===================================================
-clock       port         period             notes
-=========== ============ ================== ===================================================
-``core_clk`` ``core_clk`` 12.0 ns, 40 ns in   enters at the south-west corner
-                         shift
-``ring_clk`` ``ring_clk`` 50 ns, 40 ns in     asynchronous to ``core_clk``
-                         shift
-=========== ============ ================== ===================================================
+============ ============ ================== ===================================================
+clock        port         period             notes
+============ ============ ================== ===================================================
+``core_clk`` ``core_clk`` 12.0 ns, 40 ns in  enters at the south-west corner
+                          shift
+``ring_clk`` ``ring_clk`` 50 ns, 40 ns in    asynchronous to ``core_clk``
+                          shift
+============ ============ ================== ===================================================
 
 Each domain has an active-low reset that asserts asynchronously and is released through a
 two-flop synchronizer (``reset_sync``) in its own domain. The top's core units use the synchronized

@@ -1,5 +1,5 @@
 Run 8: chol placed with the diagonal unit's register stages
-==========================================================
+===========================================================
 
 The top at commit f478028 (diagonal unit with the register stages of 33db6ba), placed on the run 7
 floorplan with the placed partition views. Synthesis gives 63,452 cells, as before the stages.

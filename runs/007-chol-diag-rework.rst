@@ -1,5 +1,5 @@
 Run 9: chol placed with the reworked diagonal unit
-=================================================
+==================================================
 
 The top at commit a293a8f, where the diagonal unit's operand selects sit ahead of the issue
 registers and its stores have clock gates, placed with the partitions' channels at 39.56 um.

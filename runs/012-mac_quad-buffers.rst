@@ -30,7 +30,7 @@ repair buffers the nets on the final placement; synthesis keeps the listed regis
 step on the same floorplan, judged at one global route of 30 iterations:
 
 ======================================== =========== ========== ========== ==========
-figure                                   run 14      controls   buffers    + row
+figure                                   run 14      controls   buffers    with row
                                                      kept       removed    requests
 ======================================== =========== ========== ========== ==========
 WNS at placement (ns)                    +2.185      +1.712     +0.197     +1.149

@@ -1,5 +1,5 @@
 Runs 20 and 24 to 27: the partition's crowded spot, its row regions, and the top after the L-window change
-=========================================================================================================
+==========================================================================================================
 
 Run 20 (the partition's main build on 0df4073, 8 threads) ended with the session that ran it. Its
 detailed route stood at 13 violations from iteration 47 to iteration 51, with late iterations

@@ -1,5 +1,5 @@
 Run 29: the ECO stage on the routed partition, and why it routed everything again
-================================================================================
+=================================================================================
 
 Run 29 is the main build's ECO stage on run 27's routed database (9 router violations, one
 antenna net), at 8 threads, with the scripts of this record's commit; the database itself came

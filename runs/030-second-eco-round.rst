@@ -1,5 +1,5 @@
 Runs 53 to 56: a second ECO round, the partition signed off, and the top's crossings
-===================================================================================
+====================================================================================
 
 The partition's ECO of run 50 met setup and hold, but its sign-off (run 51) found 15 slew pins and
 3 capacitance pins over at ss, all on the nets of three small repair buffers and of the antenna

@@ -1,5 +1,5 @@
 Runs 53 and 57 to 60: the top's main-build route, its antenna round, and a tree for clock slew
-=============================================================================================
+==============================================================================================
 
 Run 53 took the main build's top from its global-route stage (run 52, on run 50's partition views)
 through the detail-route stage, at 10 threads beside other jobs. Run 58 rebuilt the top's clock

@@ -1,5 +1,5 @@
 Runs 89 to 92: the read-only registers after a reset, the floorplan targets, and the rebuild
-===========================================================================================
+============================================================================================
 
 The build machine of this record held none of the earlier builds: build/ was empty, so run 85's
 route and every database before it were gone. The partition and the top are rebuilt from their
