@@ -2,8 +2,8 @@
 //
 // Every operation, the root residual included, enters from the issue register. The product stage
 // reduces a * b + addend to a carry-save pair and, for a sum term, compresses it into the
-// carry-save accumulator. The add stage resolves either the finished sum or a single product and
-// finds its leading bit, and the last stage rounds a scaled entry to a 28-bit factor entry or
+// carry-save accumulator. The add stage resolves either the finished sum or a single product,
+// finds its leading bit and rounds a scaled entry to a 28-bit factor entry, and the last stage
 // truncates a sum to a 29-bit mantissa and its exponent.
 module diag_factor (
   input  logic        core_clk,
@@ -153,10 +153,7 @@ module diag_factor (
   logic [1:0]  last_dest;
   logic [2:0]  last_row;
   logic [2:0]  last_column;
-  logic [4:0]  last_shift;
-  logic        last_saturate;
-  logic        last_zero;
-  logic        last_negative;
+  logic [27:0] last_entry;
 
   diag_prefix_add #(.WIDTH(60)) u_total_add (
     .a   (add_sum),
@@ -185,6 +182,28 @@ module diag_factor (
     end
   end
 
+  // Scaled entry: the rounding half went in as the addend, so only the shift and saturation remain.
+  // It is formed from the resolved sum in this stage and leaves from a register, because the
+  // entry goes to every row of the factor store.
+  logic signed [32:0] scaled;
+  logic [27:0] scaled_entry;
+
+  assign scaled = 33'(signed'(total_next) >>> 27) >>> add_shift;
+
+  always_comb begin
+    if (add_saturate) begin
+      scaled_entry = add_negative ? 28'h8000000 : 28'h7ffffff;
+    end else if (add_zero) begin
+      scaled_entry = '0;
+    end else if (scaled > 33'sh7ffffff) begin
+      scaled_entry = 28'h7ffffff;
+    end else if (scaled < -33'sh8000000) begin
+      scaled_entry = 28'h8000000;
+    end else begin
+      scaled_entry = scaled[27:0];
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       last_valid <= 1'b0;
@@ -202,36 +221,13 @@ module diag_factor (
     last_dest <= add_dest;
     last_row <= add_row;
     last_column <= add_column;
-    last_shift <= add_shift;
-    last_saturate <= add_saturate;
-    last_zero <= add_zero;
-    last_negative <= add_negative;
-  end
-
-  // Scaled entry: the rounding half went in as the addend, so only the shift and saturation remain
-  logic signed [32:0] scaled;
-  logic [27:0] scaled_entry;
-
-  assign scaled = 33'(signed'(total) >>> 27) >>> last_shift;
-
-  always_comb begin
-    if (last_saturate) begin
-      scaled_entry = last_negative ? 28'h8000000 : 28'h7ffffff;
-    end else if (last_zero) begin
-      scaled_entry = '0;
-    end else if (scaled > 33'sh7ffffff) begin
-      scaled_entry = 28'h7ffffff;
-    end else if (scaled < -33'sh8000000) begin
-      scaled_entry = 28'h8000000;
-    end else begin
-      scaled_entry = scaled[27:0];
-    end
+    last_entry <= scaled_entry;
   end
 
   assign lambda_valid = last_valid && !last_term && !last_residual;
   assign lambda_row = last_row;
   assign lambda_column = last_column;
-  assign lambda_value = scaled_entry;
+  assign lambda_value = last_entry;
 
   // Finished sum: a 29-bit window at the top
   logic [87:0] extended;

@@ -291,6 +291,7 @@ module diag_unit (
   logic [26:0] inverse_column [8];
   logic signed [19:0] inverse_mant_x;
   logic signed [19:0] inverse_mant_y;
+  logic signed [9:0]  inverse_stored_x;
   logic signed [9:0]  inverse_exponent_x;
   logic signed [9:0]  inverse_exponent_y;
 
@@ -307,7 +308,8 @@ module diag_unit (
 
   assign inverse_mant_x = inverse_column[inverse_row_x][26:7];
   assign inverse_mant_y = inverse_column[inverse_row_y][26:7];
-  assign inverse_exponent_x = 10'(signed'(inverse_column[inverse_row_x][6:0])) - 10'sd32;
+  assign inverse_stored_x = 10'(signed'(inverse_column[inverse_row_x][6:0]));
+  assign inverse_exponent_x = inverse_stored_x - 10'sd32;
   assign inverse_exponent_y = 10'(signed'(inverse_column[inverse_row_y][6:0])) - 10'sd32;
 
   logic        result_valid;
@@ -599,6 +601,10 @@ module diag_unit (
   // W write state, declared here because the W read borrows the inverse read port
   logic [5:0]  w_index;
 
+  // Inverse sequencer state, declared here because the factor job looks ahead at it
+  inverse_phase_t inverse_phase;
+  logic [2:0]  inverse_step;
+
   // Factor sequencer
   factor_phase_t factor_phase;
   logic [2:0] factor_step;
@@ -629,10 +635,12 @@ module diag_unit (
   logic       hold_left;
   logic       rows_left;
   logic       dot_left;
+  logic       final_if_issued;
   logic       step_final;
   logic [7:0] written_next;
   logic [7:0] written_before_next;
   logic       step_advance;
+  logic       chain_arrives;
   logic chain_valid;
   logic [27:0] chain_entry;
   logic held_valid;
@@ -669,7 +677,6 @@ module diag_unit (
   assign factor_free = !square_valid;
 
   logic step_issued;
-  logic factor_can_start;
 
   // Operation offered to the issue register
   logic        step_op;
@@ -691,29 +698,45 @@ module diag_unit (
   // issued, the next row, the held sum once both of its column entries are written, the pivot
   // scale, and last any sum that will wait for an operand. Rows go before the held sum because
   // the inverse unit waits for them.
-  always_comb begin
-    job = JOB_NONE;
-    if (factor_phase == C_STEP && factor_can_start) begin
-      if (dot_kind != JOB_NONE) begin
-        job = dot_kind;
-      end else if (chain_pending && held_valid) begin
-        job = JOB_CHAIN;
-      end else if (pivot_pending && !chain_pending
-                   && (chain_valid || factor_step >= 3'd3)) begin
-        job = JOB_PIVOT;
-      end else if (!next_row[3]) begin
-        job = JOB_ROWS;
-      end else if (hold_pending && written[factor_step + 3'd1] && written[factor_step + 3'd2]) begin
-        job = JOB_HOLD;
-      end else if (diagonal_pending) begin
-        job = JOB_DIAG;
-      end else if (pivot_pending && !chain_pending) begin
-        job = JOB_PIVOT;
-      end else if (hold_pending) begin
-        job = JOB_HOLD;
-      end
+  function automatic logic [2:0] job_of(input logic active,
+                                        input logic [2:0] kind,
+                                        input logic chain,
+                                        input logic held,
+                                        input logic pivot,
+                                        input logic chain_written,
+                                        input logic late_step,
+                                        input logic rows_done,
+                                        input logic hold,
+                                        input logic hold_written,
+                                        input logic diagonal);
+    if (!active) begin
+      return JOB_NONE;
+    end else if (kind != JOB_NONE) begin
+      return kind;
+    end else if (chain && held) begin
+      return JOB_CHAIN;
+    end else if (pivot && !chain && (chain_written || late_step)) begin
+      return JOB_PIVOT;
+    end else if (!rows_done) begin
+      return JOB_ROWS;
+    end else if (hold && hold_written) begin
+      return JOB_HOLD;
+    end else if (diagonal) begin
+      return JOB_DIAG;
+    end else if (pivot && !chain) begin
+      return JOB_PIVOT;
+    end else if (hold) begin
+      return JOB_HOLD;
     end
-  end
+    return JOB_NONE;
+  endfunction
+
+  // A step starts once its root is in and, after the first, the inverse has started the step before
+  function automatic logic can_start(input logic [2:0] step,
+                                     input logic [3:0] roots,
+                                     input logic [3:0] started);
+    return roots > 4'(step) && (step == 3'd0 || started >= 4'(step));
+  endfunction
 
   assign job_row = (dot_kind == JOB_ROWS) ? factor_row : next_row[2:0];
 
@@ -939,7 +962,7 @@ module diag_unit (
       factor_issue_first <= 1'b1;
       factor_issue_last <= 1'b0;
       factor_issue_addend <= (scale_full >= 9'sd27 && scale_full <= 9'sd58)
-                           ? (60'd1 << (scale_full - 9'sd1)) : '0;
+                           ? 60'((61'd1 << scale_full[5:0]) >> 1) : '0;
     end else begin
       factor_issue_term <= 1'b1;
       factor_issue_a <= step_chain_operand ? 29'(signed'(chain_entry))
@@ -973,23 +996,21 @@ module diag_unit (
   // Job bookkeeping
 
   assign step_issued = issue_now && !scale_from_queue;
-  assign factor_can_start = root_count > 4'(factor_step)
-                            && (factor_step == 3'd0 || inverse_started >= 4'(factor_step));
 
-  // Jobs left after this cycle's issue, so that a step ends with its last issue
+  // Jobs left after an issue in this cycle, so that a step ends with its last issue
   always_comb begin
-    chain_left = chain_pending && !(step_issued && job == JOB_CHAIN);
-    diagonal_left = diagonal_pending && !(step_issued && job == JOB_DIAG);
-    pivot_left = pivot_pending && !(step_issued && job == JOB_PIVOT);
-    hold_left = hold_pending && !(step_issued && job == JOB_HOLD);
-    rows_left = !next_row[3] && !(step_issued && job == JOB_ROWS && dot_kind == JOB_NONE
-                                  && next_row[2:0] == 3'd7);
-    dot_left = (dot_kind != JOB_NONE || (step_issued && step_term)) && !(step_issued && step_last);
+    chain_left = chain_pending && job != JOB_CHAIN;
+    diagonal_left = diagonal_pending && job != JOB_DIAG;
+    pivot_left = pivot_pending && job != JOB_PIVOT;
+    hold_left = hold_pending && job != JOB_HOLD;
+    rows_left = !next_row[3] && !(job == JOB_ROWS && dot_kind == JOB_NONE && next_row[2:0] == 3'd7);
+    dot_left = (dot_kind != JOB_NONE || step_term) && !step_last;
   end
 
-  assign step_final = factor_phase == C_STEP && step_issued
-                      && !chain_left && !diagonal_left && !pivot_left && !hold_left && !rows_left
-                      && !dot_left;
+  assign final_if_issued = factor_phase == C_STEP
+                           && !chain_left && !diagonal_left && !pivot_left && !hold_left && !rows_left
+                           && !dot_left;
+  assign step_final = step_issued && final_if_issued;
   assign step_advance = step_final && factor_step != 3'd7;
 
   always_comb begin
@@ -1040,7 +1061,7 @@ module diag_unit (
       end else begin
         written <= written_next;
         written_before <= written_before_next;
-        if (lambda_valid && lambda_column == factor_step && lambda_row == factor_step + 3'd1) begin
+        if (chain_arrives) begin
           chain_valid <= 1'b1;
         end
       end
@@ -1118,11 +1139,141 @@ module diag_unit (
     end
   end
 
+  // The job is registered, so that the operand selects start from flops. Its next value is formed
+  // from the state that the sequencer registers take at this edge, once without a step issue and
+  // once with one, and step_issued picks between the two last. A change to the sequencer's next
+  // state above must be made here as well.
+  logic [3:0] roots_next;
+  logic [3:0] started_next;
+  logic       held_arrives;
+  logic [2:0] job_idle;
+  logic [2:0] job_issued;
+  logic       issued_active;
+  logic [2:0] issued_kind;
+  logic       issued_chain;
+  logic       issued_diagonal;
+  logic       issued_pivot;
+  logic       issued_hold;
+  logic [3:0] issued_row;
+  logic       issued_chain_written;
+  logic       issued_hold_written;
+  logic       issued_late;
+  logic       dot_begins;
+
+  assign roots_next = root_count + (root_valid ? 4'd1 : 4'd0);
+  assign started_next = (inverse_phase == W_START && diagonal_write) ? 4'(inverse_step) + 4'd1
+                                                                     : inverse_started;
+  assign held_arrives = sum_valid && sum_dest == DEST_HOLD;
+  assign chain_arrives = lambda_valid && lambda_column == factor_step
+                         && lambda_row == factor_step + 3'd1;
+
+  assign job_idle = job_of(factor_phase == C_STEP && can_start(factor_step, roots_next, started_next),
+                           dot_kind, chain_pending, held_valid || held_arrives, pivot_pending,
+                           chain_valid || chain_arrives, factor_step >= 3'd3, next_row[3],
+                           hold_pending,
+                           written_next[factor_step + 3'd1] && written_next[factor_step + 3'd2],
+                           diagonal_pending);
+
+  // Sequencer state after a step issue
+  assign dot_begins = step_term && dot_kind == JOB_NONE;
+
+  always_comb begin
+    issued_active = (factor_phase == C_STEP || factor_phase == C_PRE_HOLD)
+                    && can_start(factor_step, roots_next, started_next);
+    issued_kind = dot_kind;
+    if (factor_phase == C_STEP && step_term) begin
+      issued_kind = step_last ? JOB_NONE : (dot_kind == JOB_NONE) ? job : dot_kind;
+    end
+    issued_chain = chain_pending && job != JOB_CHAIN;
+    issued_diagonal = diagonal_pending && job != JOB_DIAG;
+    issued_pivot = pivot_pending && !(dot_begins && job == JOB_PIVOT);
+    issued_hold = hold_pending && !(dot_begins && job == JOB_HOLD);
+    issued_row = (dot_begins && job == JOB_ROWS) ? next_row + 4'd1 : next_row;
+    issued_chain_written = chain_valid || chain_arrives;
+    issued_hold_written = written_next[factor_step + 3'd1] && written_next[factor_step + 3'd2];
+    issued_late = factor_step >= 3'd3;
+
+    if (factor_phase == C_PRE_HOLD) begin
+      issued_chain = 1'b1;
+      issued_diagonal = 1'b1;
+      issued_pivot = 1'b1;
+      issued_hold = 1'b1;
+      issued_row = 4'd2;
+    end
+
+    if (final_if_issued) begin
+      if (factor_step == 3'd7) begin
+        issued_active = 1'b0;
+      end else begin
+        issued_active = can_start(factor_step + 3'd1, roots_next, started_next);
+        issued_chain = (factor_step != 3'd6);
+        issued_diagonal = 1'b1;
+        issued_pivot = (factor_step != 3'd6);
+        issued_hold = (factor_step <= 3'd4);
+        issued_row = (factor_step <= 3'd4) ? 4'(factor_step) + 4'd3 : 4'd8;
+        issued_chain_written = 1'b0;
+        issued_hold_written = 1'b0;
+        issued_late = factor_step >= 3'd2;
+      end
+    end
+  end
+
+  assign job_issued = job_of(issued_active, issued_kind, issued_chain,
+                             held_arrives || (held_valid && job != JOB_CHAIN), issued_pivot,
+                             issued_chain_written, issued_late, issued_row[3], issued_hold,
+                             issued_hold_written, issued_diagonal);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      job <= JOB_NONE;
+    end else if (clear) begin
+      job <= JOB_NONE;
+    end else begin
+      job <= step_issued ? job_issued : job_idle;
+    end
+  end
+
+  // Simulation check of the registered job against its priority rules on the current state. It
+  // stops the simulation because Verilator runs the bench without assertions.
+`ifndef SYNTHESIS
+  logic [2:0] job_rule;
+
+  always_comb begin
+    job_rule = JOB_NONE;
+    if (factor_phase == C_STEP && root_count > 4'(factor_step)
+        && (factor_step == 3'd0 || inverse_started >= 4'(factor_step))) begin
+      if (dot_kind != JOB_NONE) begin
+        job_rule = dot_kind;
+      end else if (chain_pending && held_valid) begin
+        job_rule = JOB_CHAIN;
+      end else if (pivot_pending && !chain_pending && (chain_valid || factor_step >= 3'd3)) begin
+        job_rule = JOB_PIVOT;
+      end else if (!next_row[3]) begin
+        job_rule = JOB_ROWS;
+      end else if (hold_pending && written[factor_step + 3'd1] && written[factor_step + 3'd2]) begin
+        job_rule = JOB_HOLD;
+      end else if (diagonal_pending) begin
+        job_rule = JOB_DIAG;
+      end else if (pivot_pending && !chain_pending) begin
+        job_rule = JOB_PIVOT;
+      end else if (hold_pending) begin
+        job_rule = JOB_HOLD;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && job != job_rule) begin
+      $fatal(1, "diag_unit job %0d where the priority rules give %0d", job, job_rule);
+    end
+  end
+`endif
+
   logic chain_clk;
 
   clock_gate u_chain_gate (
     .clk         (core_clk),
-    .enable      (lambda_valid && lambda_row == factor_step + 3'd1 && lambda_column == factor_step),
+    .enable      (chain_arrives),
     .test_enable (test_mode),
     .gated_clk   (chain_clk)
   );
@@ -1247,8 +1398,6 @@ module diag_unit (
   // Inverse sequencer: row c of W is scaled first, then its products go into the rows below in
   // the order the factor entries arrive, each row starting at the diagonal column so that the new
   // row has time to be written
-  inverse_phase_t inverse_phase;
-  logic [2:0] inverse_step;
   logic [2:0] inverse_row;
   logic [2:0] inverse_term;
   logic [27:0] inverse_root;
@@ -1259,6 +1408,12 @@ module diag_unit (
   // The first scale of a step goes in the cycle of the step start, from the slots
   assign scale_root = (inverse_phase == W_START) ? diagonal_root : inverse_root;
   assign scale_half = (inverse_phase == W_START) ? diagonal_half : inverse_half;
+
+  // The exponent offset of a scale is summed from registers, so only one add follows the cell read
+  logic signed [9:0] scale_offset;
+
+  assign scale_offset = 10'sd73 + 10'(scale_half);
+
   logic inverse_free;
   logic inverse_op;
   logic inverse_ready;
@@ -1337,7 +1492,7 @@ module diag_unit (
       W_START, W_SCALE: begin
         inverse_issue_a <= {1'b0, scale_root};
         inverse_issue_b <= inverse_mant_x;
-        inverse_issue_exponent <= inverse_exponent_x - 10'sd41 - 10'(scale_half);
+        inverse_issue_exponent <= inverse_stored_x - scale_offset;
         inverse_issue_partial_zero <= 1'b1;
         inverse_issue_row <= inverse_step;
         inverse_issue_column <= inverse_term;
