@@ -10,13 +10,16 @@ PARTITION_TIMING := build/mac_quad/views/mac_quad_ff_n40C_1v95.lib
 MACRO_LEFS := $(SRAMS:%=$(KIT_DIR)/%.lef) build/mac_quad/views/mac_quad.lef
 MACRO_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) build/mac_quad/final.gds
 CLOCK_TOP := flow/clock_top.tcl
-# The top's global route reads its routing settings from a file of their own
+# The top's global route has a script of its own and reads its routing settings from a file of
+# their own
+GLOBAL_ROUTE := flow/global_route_top.tcl
 ROUTE_SETTINGS := flow/settings/chol.route.tcl
 ROUTE_ENV := CHECK_SETTINGS=$(ROUTE_SETTINGS)
 # and its ECO rounds theirs
 ECO_SETTINGS := flow/settings/chol.eco.tcl flow/settings/chol.route.tcl
 ECO_ENV := CHECK_SETTINGS=flow/settings/chol.eco.tcl
 endif
+GLOBAL_ROUTE ?= flow/global_route.tcl
 BACKEND := $(COMMON) $(PARTITION_VIEWS) $(PARTITION_TIMING)
 STREAM_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
 
@@ -27,8 +30,8 @@ cts: place
 	  -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
-	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(BACKEND) \
-	  -- $(OPENROAD) flow/global_route.tcl
+	$(ROUTE_ENV) $(STAGE) $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/cts.odb $(GLOBAL_ROUTE) $(ROUTE_SETTINGS) $(BACKEND) \
+	  -- $(OPENROAD) $(GLOBAL_ROUTE)
 
 # The top repairs setup in a stage of its own, and keeps its route before the antenna rounds
 detail_route: global_route
