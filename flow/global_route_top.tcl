@@ -12,6 +12,11 @@ set reports $build/reports
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box adjustments} $region_adjustments {
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 
 if {[info exists clock_rules] && !$clock_rules} {
   foreach net [[ord::get_db_block] getNets] {

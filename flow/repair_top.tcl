@@ -11,6 +11,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box adjustments} $region_adjustments {
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 set reports $build/reports
 set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0.5}]
 set design_margin [expr {[info exists design_margin] ? $design_margin : 20}]
