@@ -105,6 +105,11 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 90  chol         29c6471    bench         --        --         --     --       --      -- / --                036
 91  chol         28a3979    bench         --        --         --     --       --      -- / --                036
 92  mac_quad     28a3979    sign-off      +0.166    0          +0.072 --       0       207,070 um2 / 26,883   036
+93  chol         28a3979    setup repair  -5.927    -1,472.4   +0.047 0        --      4.02 mm2 / --          037
+94  chol         28a3979    global route  -1.407    --         --     61,530   --      -- / --                037
+95  chol         0764bcb    placed        -0.281    -0.973     --     --       --      3.73 mm2 / 58,115      037
+96  chol         0764bcb    bench         --        --         --     --       --      -- / --                037
+97  chol         0764bcb    clock tree    -0.416    -0.843     +0.048 --       --      3.92 mm2 / --          037
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

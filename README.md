@@ -51,13 +51,20 @@ and 6.0 ns, and 13 partition ports outside their budgets.
 
 Since that route the top has changed in synthesis (7037749, the RTL's state encoding kept), in the
 register ring node (29c6471 and 28a3979: the read-only registers now follow the core after either
-reset), and in its sign-off configuration (6814582: only scan_en held for the inserted scan; the
-cycle goals of MAC_COLS = 1 in the limits). The main build's top starts again from synthesis
-(run 89). It synthesizes to 54,213 cells, placement ends at -1.223 ns (TNS -612.3 ns, placement
-estimate, ideal clocks), the clock-tree stage at -0.649 ns (TNS -39.4 ns, propagated clocks,
-placement parasitics), and the make was in global route when this was written. Its detailed route and antenna round take about 2 h 15 min each at 12 threads, so a
-rebuild of the top from synthesis to its finish stage takes about eight hours, and the partition
-before it three and a half.
+reset), in its sign-off configuration (6814582: only scan_en held for the inserted scan; the
+cycle goals of MAC_COLS = 1 in the limits), in the diagonal unit (0764bcb: the factor job is a
+register, so the operand selects start from flops) and in its global-route script (3e530c2 and
+dab9dcc). The main build took 28a3979 to the end of its setup-repair stage (run 93) at -7.855 ns
+after global route and -5.927 ns after the repair: that stage's second whole route had sent
+critical nets round the SRAM rows, so the build was stopped before its detailed route. The top's
+global route now routes the whole design a second time only where an incremental route has left
+a gcell over. The top then started again from synthesis at 0764bcb's RTL (run 97): 54,389 cells,
+-0.281 ns (TNS -0.973 ns) after placement against -1.223 ns at 28a3979, and -0.416 ns (TNS -0.843
+ns) after the clock-tree stage, on placement parasitics. Its first global route stopped with 8
+gcells over by one track in the middle channel's north centre, and the route was running again,
+with more met3 and met4 capacity there (dab9dcc), when this was written. A rebuild of the top
+from synthesis to its finish stage takes about eight hours, the detailed route and the antenna
+round about 2 h 15 min each, and the partition before it three and a half.
 
 The top's setup is repaired twice. A stage after global route took it to -1.319 ns on the global
 route's estimate (run 78), and the antenna stage begins with a setup repair on the routed wires'
@@ -66,8 +73,8 @@ session, run 83), so that step destroys every wire, repairs on the extracted par
 copies the repaired netlist back into the routed database, where the antenna round routes the
 changed nets with its diode nets. On run 85's route it went from -2.698 ns to -1.331 ns on its own
 estimate. The top's routes stop at 16 iterations (c306bc5), since the last ones took 13 to 22
-minutes each on one worker. The diagonal unit, about 34,000 of the top's 54,213 cells against
-6,000 planned, holds the worst paths and most of the channel's wire. Records 034 to 036 hold these
+minutes each on one worker. The diagonal unit, about 34,000 of the top's 54,389 cells against
+6,000 planned, holds the worst paths and most of the channel's wire. Records 034 to 037 hold these
 runs. `make signoff` from a clean checkout has not yet reached the top. Every open item is listed
 in `signoff/pending` and in the table below.
 
@@ -80,7 +87,7 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-offs after the second ECO round (run 56, and the rebuild of run 89 in run 92); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6 and 28a3979, runs 56 and 92 | met |
-| core clock, chol | 12.0 ns at ss with OCV | -2.698 ns at 1,199 of 21,551 endpoints (TNS -782 ns) in the sign-off of run 85's 16-iteration route before its antenna round and ECO (run 80, scratch); -2.698 ns in the flat timing of the same route; the antenna stage's setup step on that route: -2.698 to -1.331 ns on its own estimate (run 85, not yet routed); -1.319 ns (TNS -157.6 ns) after the setup-repair stage on global-route parasitics (run 78); -2.627 ns in run 71 and -4.203 ns in run 47 (scratch sign-offs of earlier routes) | c306bc5 and fe295ef, runs 80 and 85 | open |
+| core clock, chol | 12.0 ns at ss with OCV | at 0764bcb's RTL: -0.281 ns (TNS -0.973 ns) after placement and -0.416 ns (TNS -0.843 ns) after the clock-tree stage, on placement parasitics (run 97); at 28a3979: -7.855 ns (TNS -1,612.3 ns) at the end of the global-route stage, whose second whole route sent critical nets round the SRAM rows, and -5.927 ns after the setup-repair stage (run 93, stopped before detailed route); -2.698 ns at 1,199 of 21,551 endpoints (TNS -782 ns) in the sign-off of run 85's 16-iteration route before its antenna round and ECO (run 80, scratch); -2.698 ns in the flat timing of the same route; the antenna stage's setup step on that route: -2.698 to -1.331 ns on its own estimate (run 85, not yet routed); -1.319 ns (TNS -157.6 ns) after the setup-repair stage on global-route parasitics (run 78); -2.627 ns in run 71 and -4.203 ns in run 47 (scratch sign-offs of earlier routes) | 0764bcb, run 97; 28a3979, run 93; c306bc5 and fe295ef, runs 80 and 85 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-offs (runs 56 and 92); chol -0.004 ns at ff at 2 endpoints (load_tdata[20] to u_stream.write_data[84]) before any ECO (run 80, scratch), +0.040 ns at ff in the flat timing of the same route | runs 56 and 80 | met for the partition; open for the top, whose ECO rounds repair hold |
 | insertion delay | at most 6.0 ns from the corner pin | latest top sink 5.887 ns at ss (a diagonal-unit register) and 2.253 ns at ff in the flat timing of run 85's route (run 80, scratch, own check); 5.508 ns after the setup-repair stage on global-route parasitics (run 69); partition port registers at a mean of 1.958 ns inside the partition (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
 | clock skew | within 0.7 ns across the core domain | 0.564 ns at ss and 0.258 ns at ff across both levels, late arrivals, in the flat timing of run 85's route (run 80, scratch, own check); the flow's report read 0.905 ns after the setup-repair stage (run 69), setting early-derated arrivals against late-derated ones; 0.232 ns inside the partition by the sign-off's figure (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
@@ -88,12 +95,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40 to 78), 317 detailed-route violations after the 16 iterations of run 85 (295 by the sign-off's count, run 80), 154 after 22 iterations in run 78 and 10 after 30 in run 70 | 1cfffa6 and c306bc5, runs 54, 80 and 85 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% (the plan's range 45 to 55%) | 50.2% of the core beside the macros when placement starts, in the floorplan check's database mode on the partition's placed, clock-tree and global-route databases (run 89) | 72b34fb, run 89 | met |
-| floorplan and scan targets (own check) | pin sides, macro orientations, layers, chains; utilization for the partition only | both levels' flow settings pass their targets (flow/targets), and so do the placed databases of both levels in run 89 (the top: 181 pins on their sides, 12 of 12 chains through 9,355 scan flops); not yet run on a final database; the top has no utilization target, since the requirements give a starting utilization for the partition only | 72b34fb and 28a3979, run 89 | met on the placed databases; open on the final ones |
+| floorplan and scan targets (own check) | pin sides, macro orientations, layers, chains; utilization for the partition only | both levels' flow settings pass their targets (flow/targets); the partition's final database of run 89 passes (187 pins on their side, 2 of 2 chains through 2,775 scan flops; checked in run 93); the top's placed databases of run 89 and run 97 pass (181 pins on their sides, 12 of 12 chains through 9,378 scan flops in run 97); the top has no final database yet and no utilization target, since the requirements give a starting utilization for the partition only | 28a3979, run 93; 0764bcb, run 97 | met for the partition; the top's final database not yet checked |
 | bank read and pivot paths | 4 and 3 cycles | 4 and 3 register stages in all four partitions (own check) | c87faaf | met |
 | MAC columns per partition | 1 to 2, by the cell-count rule | 1 (the rule's choice, plan Cell count) | b982fc5 | decided |
 | factor cycles, 64 states | at most 5,000 after the last load beat at MAC_COLS = 1 | 3,521 (`FIGURE factor_cycles`) | 28a3979, run 91 | met |
 | trailing update interval | 32 cycles at MAC_COLS = 1 | 32 (`FIGURE update_cycles`) | 28a3979, run 91 | met |
-| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 54,213 with the RTL's state encoding kept (run 89); 54,293 with the unload register slice (47407b5, run 64), 53,780 before it (ebfc1a2, run 26) | 28a3979, run 89 | open: the diagonal unit |
+| cells of the top (synthesized) | at most 45,000 (1.5 x 30,000) | 54,389 with the registered factor job (run 97); 54,213 with the RTL's state encoding kept (28a3979, run 89); 54,293 with the unload register slice (47407b5, run 64), 53,780 before it (ebfc1a2, run 26) | 0764bcb, run 97 | open: the diagonal unit |
 | cells, 4 x partition + top | about 87,000 placed | about 180,200: 26,880 per partition without taps and filler (run 50) and 72,700 in the top's routed scratch database of run 80 | a753965 and c306bc5, runs 50 and 80 | open |
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only), with the waiting unload sink | 3a84cfe, run 66 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
