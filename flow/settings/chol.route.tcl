@@ -13,14 +13,13 @@ source flow/settings/chol.tcl
 # and 0, and -1.672 ns with 0.1 and 0 (run 69, probes), so that placement shows no detour of
 # run 59's size, and the top routes again with the settings whose detailed route converged.
 
-# Capacity kept back in the middle channel's crowded centre, in place of the layer adjustments
-# above. Run 97's first route stopped with 8 gcells over by one track (GRT-0230, then GRT-0116),
-# all between x = 1,614 and 2,001 um and y = 1,145 and 1,518 um, 4 horizontal and 4 vertical; a
-# route of the same database with no rip-up put the most overflow there too, on met3 and met4.
-# The box is rounded out to whole 50 um.
-set region_adjustments {
-  {1550 1100 2050 1550} {met3 0 met4 0}
-}
+# Capacity kept back in regions, in place of the layer adjustments above, as {box} {layer
+# adjustment ...} pairs: none. Run 97's first route stopped with 8 gcells over by one track
+# (GRT-0230, then GRT-0116) between x = 1,614 and 2,001 um and y = 1,145 and 1,518 um. The same
+# route with met3 and met4 at 0 in {1550 1100 2050 1550} left 148 overflows on 55 gcells, and with
+# met2 at 0.05 as well in {1400 1000 2400 1700}, 2,649 (run 98), so the top spreads its placement
+# instead (flow/settings/chol.tcl).
+set region_adjustments {}
 
 # Detailed route iterations of the top's route and antenna rounds. Run 53 had 7 violations left at
 # its 27th iteration, after about four hours; a route that has not converged by the 30th is

@@ -38,11 +38,18 @@ set macros [list \
 # 6.9 um, the south banks' bottom edges 1.74 um below and their top edges 0.8 um above, so that
 # their pins fall in gcells that lie mostly outside the macro. With the north banks 0.64 um higher,
 # their write ports landed in gcells inside the macros, which had no capacity (run 11).
+# The last four keep the gaps' mouths in the middle channel free for 80 um, where the nets that
+# pass a gap fan out: run 97's global route, on a placement that had filled the 100 um bins below
+# the gap between panel0 and bank1 to 73 to 81% of their area, left gcells over there.
 set soft_blockages {
   {1282.6 1731.1 1409.26 2148.28}
   {1889.04 1731.1 2020.9 2148.28}
   {1282.6 488.16 1409.26 904.7}
   {1889.04 488.16 2020.9 904.7}
+  {1282.6 1651.1 1409.26 1731.1}
+  {1889.04 1651.1 2020.9 1731.1}
+  {1282.6 904.7 1409.26 984.7}
+  {1889.04 904.7 2020.9 984.7}
 }
 
 # Pins
@@ -76,8 +83,14 @@ set scan_partitions {u_quad_nw {0 1} u_quad_ne {2 3} u_quad_sw {4 5} u_quad_se {
 # 72% of them met1 shorts and spacing spread over every area that holds cells (run 40). At 0.5
 # placement gave -1.119 ns in place of -1.468 ns, the global-route stage -1.641 ns in place of
 # -2.440 ns with no gcell over (run 43), and the detailed route fell from 115,822 violations at the
-# first iteration to 1,291 at the tenth (run 43's probe).
-set place_density 0.5
+# first iteration to 1,291 at the tenth (run 43's probe). With the registered factor job (0764bcb)
+# placement at 0.5 left the middle channel's 100 um bins at up to 81% of their area after the
+# clock tree, with the west and east corridors empty, and global route left 8, then 55 gcells over
+# between x = 1,300 and 2,050 um (runs 97 and 98). With the gaps' mouths kept free (the soft
+# blockages above), 0.45 and 0.40 both routed with no gcell over; the global-route stage ended at
+# -3.945 ns at 0.45 and at -1.867 ns at 0.40, and the setup-repair stage at 0.40 at -0.373 ns
+# (runs 99 and 100), for 9.03 million um of wire at either.
+set place_density 0.40
 
 # A placement region at this level stops global placement (GPL-0305): the placer counts about
 # 3.4 mm2 of fixed cells against the region, whose area is 0.44 mm2, and diverges.
