@@ -110,7 +110,11 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 95  chol         0764bcb    placed        -0.281    -0.973     --     --       --      3.73 mm2 / 58,115      037
 96  chol         0764bcb    bench         --        --         --     --       --      -- / --                037
 97  chol         0764bcb    clock tree    -0.416    -0.843     +0.048 --       --      3.92 mm2 / --          037
+98  chol         dab9dcc    global route  --        --         --     148      --      -- / --                038
+99  chol         4a588ce*   global route  -3.945    -707.8     -0.001 0        --      3.96 mm2 / --          038
+100 chol         scratch    setup repair  -0.373    -9.181     +0.052 0        --      3.99 mm2 / --          038
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
-cells are placed cells without taps.
+cells are placed cells without taps. A commit with a star ran with a settings change that was not
+committed as run; its record says which.
