@@ -84,3 +84,25 @@ Both placements route with no gcell over, with 15% less wire than run 97's faili
 setup-repair stage could not read back run 99's global route from its database; the same load in
 a session of its own fails the same way, while run 100's database loads. The cause was not
 sought, since run 100 was better at every timing point after placement.
+
+The detailed route of run 100
+-----------------------------
+
+``make detail_route LEVEL=chol BUILD_DIR=build/chol NUM_THREADS=14`` in the scratch checkout,
+from run 100's setup-repair database, with the flow's 16 iterations (flow/route_top.tcl).
+Violations after each iteration:
+
+=========== ===================================================================================
+iterations  violations
+=========== ===================================================================================
+1 to 7      166,706; 131,725; 127,383; 45,607; 24,097; 15,427; 10,972
+8 to 14     9,244; 7,125; 5,498; 2,547; 1,817; 1,348; 1,040
+=========== ===================================================================================
+
+The first three iterations took about 8 minutes each on all workers; the 13th and 14th took about
+30 and 25 minutes, mostly on one worker. The route began with more violations than run 43's
+(115,822) and run 53's (119,705), and after 14 iterations stood above run 78's 317 after 16. At
+this record it was in its 15th and 16th iterations. When it ends, the databases from the
+floorplan to the route are to be copied into the main build and stamped against 1e53deb's files,
+which differ from the scratch checkout's only in the comment above place_density, so that the
+top's next make starts at its antenna round. No part of the current top has been signed off.

@@ -112,7 +112,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 97  chol         0764bcb    clock tree    -0.416    -0.843     +0.048 --       --      3.92 mm2 / --          037
 98  chol         dab9dcc    global route  --        --         --     148      --      -- / --                038
 99  chol         4a588ce*   global route  -3.945    -707.8     -0.001 0        --      3.96 mm2 / --          038
-100 chol         scratch    setup repair  -0.373    -9.181     +0.052 0        --      3.99 mm2 / --          038
+100 chol         scratch    detail route  -0.373    -9.181     +0.052 0        1,040   3.99 mm2 / --          038
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -35,48 +35,43 @@ slice in the main build (run 76). The main build of this machine, which held
 no earlier build, rebuilt the partition from its sources and signed it off again with the same
 figures (run 92, SIGNOFF PASS at 28a3979).
 
-The top has routed, but it is not signed off, and this build machine holds no route of it. Its
-latest whole sign-off (run 80, scratch, every check but drc and mutants) is of a route at c306bc5,
-stopped after 16 iterations and taken to the finish stage before any antenna round or ECO. The
-bench passes on the final netlist, and so do equiv, gatesim, structure, crossings, constrained,
-power (274.7 mW at tt on the workload, 155.6 mW of it in the SRAMs' typical-only model, an
-estimate), ir (0.686% on VPWR), the clock, electrical, placement, grid and macro checks. The misses
-are setup (-2.698 ns at ss at 1,199 of 21,551 endpoints, all in the diagonal unit's issue and
-storage logic), 2 hold endpoints by 4 ps at ff, the reset paths in shift mode (-0.828 ns setup,
--0.635 ns recovery), 1,711 nets over the antenna rule, the route's 295 remaining violations (39
-shorts in LVS), the cell count and the rtl check, which could not pair the registers of five state
-machines that synthesis had re-encoded one-hot. The flat timing across both levels on the same
-route measures a core-clock skew of 0.564 ns and a latest arrival of 5.887 ns at ss, within 0.7 ns
-and 6.0 ns, and 13 partition ports outside their budgets.
+The top is not signed off. Its current build (1e53deb, run 100) places the middle channel's logic
+at a density of 0.40 with the first 80 um of each SRAM gap's mouth kept free, routes globally with
+no gcell over in 9.03 million um of wire, and ends its setup-repair stage at -0.373 ns (TNS -9.2
+ns) at ss on global-route parasitics, with hold at +0.052 ns at ff. Its detailed route, which the
+flow stops at 16 iterations, had 1,040 violations left after its 14th iteration, from 166,706 after
+its first, and was in its last two iterations, about 25 minutes each on one worker, when this was
+written. Its antenna round, its two ECO rounds and its finish stage have not run, so the current
+top has no final database and has not been through sign-off. Run 100 was built in a scratch
+checkout at 7 threads and routed at 14; the top's antenna round takes about 2 h 15 min at 12
+threads. A rebuild of the top from synthesis to its finish stage takes about eight hours, after the
+partition's three and a half.
 
-Since that route the top has changed in synthesis (7037749, the RTL's state encoding kept), in the
-register ring node (29c6471 and 28a3979: the read-only registers now follow the core after either
-reset), in its sign-off configuration (6814582: only scan_en held for the inserted scan; the
-cycle goals of MAC_COLS = 1 in the limits), in the diagonal unit (0764bcb: the factor job is a
-register, so the operand selects start from flops) and in its global-route script (3e530c2 and
-dab9dcc). The main build took 28a3979 to the end of its setup-repair stage (run 93) at -7.855 ns
-after global route and -5.927 ns after the repair: that stage's second whole route had sent
-critical nets round the SRAM rows, so the build was stopped before its detailed route. The top's
-global route now routes the whole design a second time only where an incremental route has left
-a gcell over. The top then started again from synthesis at 0764bcb's RTL (run 97): 54,389 cells,
--0.281 ns (TNS -0.973 ns) after placement against -1.223 ns at 28a3979, and -0.416 ns (TNS -0.843
-ns) after the clock-tree stage, on placement parasitics. Its first global route stopped with 8
-gcells over by one track in the middle channel's north centre, and the route was running again,
-with more met3 and met4 capacity there (dab9dcc), when this was written. A rebuild of the top
-from synthesis to its finish stage takes about eight hours, the detailed route and the antenna
-round about 2 h 15 min each, and the partition before it three and a half.
+The top's last sign-off (run 80, scratch, every check but drc and mutants) is of an older route
+(c306bc5), stopped after 16 iterations and taken to the finish stage before any antenna round or
+ECO. The bench passed on its final netlist, and so did equiv, gatesim, structure, crossings,
+constrained, power (274.7 mW at tt on the workload, 155.6 mW of it in the SRAMs' typical-only
+model, an estimate), ir (0.686% on VPWR), the clock, electrical, placement, grid and macro checks.
+Its misses were setup (-2.698 ns at ss at 1,199 of 21,551 endpoints, in the diagonal unit), 2 hold
+endpoints by 4 ps at ff, the reset paths in shift mode (-0.828 ns setup, -0.635 ns recovery), 1,711
+nets over the antenna rule, 295 route violations (39 shorts in LVS), the cell count, and the rtl
+check, which could not pair the registers of five state machines that synthesis had re-encoded
+one-hot. Since that route the top has changed in synthesis (7037749: the RTL's state encoding
+kept), in the register ring node (29c6471 and 28a3979: the read-only registers follow the core
+after either reset), in its sign-off configuration (6814582: only scan_en held for the inserted
+scan; the cycle goals of MAC_COLS = 1 in the limits), in the diagonal unit (0764bcb: the factor job
+is a register, which took placement from -1.223 to -0.281 ns), in its global-route script (3e530c2:
+no second whole route unless an incremental route leaves a gcell over) and in its placement
+(1e53deb). Records 036 to 038 hold these runs.
 
-The top's setup is repaired twice. A stage after global route took it to -1.319 ns on the global
-route's estimate (run 78), and the antenna stage begins with a setup repair on the routed wires'
-extraction. The resizer cannot change a routed database in OpenROAD (its first move stops the
-session, run 83), so that step destroys every wire, repairs on the extracted parasitics, and
-copies the repaired netlist back into the routed database, where the antenna round routes the
-changed nets with its diode nets. On run 85's route it went from -2.698 ns to -1.331 ns on its own
-estimate. The top's routes stop at 16 iterations (c306bc5), since the last ones took 13 to 22
-minutes each on one worker. The diagonal unit, about 34,000 of the top's 54,389 cells against
-6,000 planned, holds the worst paths and most of the channel's wire. Records 034 to 037 hold these
-runs. `make signoff` from a clean checkout has not yet reached the top. Every open item is listed
-in `signoff/pending` and in the table below.
+The top's setup is repaired twice: in a stage after global route, on the global route's estimate,
+and in a step at the start of the antenna stage, on the routed wires' extraction. The resizer
+cannot change a routed database in OpenROAD (its first move stops the session, run 83), so that
+step destroys every wire, repairs on the extracted parasitics, and copies the repaired netlist back
+into the routed database, where the antenna round routes the changed nets with its diode nets. The
+diagonal unit, about 34,000 of the top's 54,389 cells against 6,000 planned, holds most of the
+channel's logic and wire. `make signoff` from a clean checkout has not yet reached the top. Every
+open item is listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -87,12 +82,12 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | target | requirement | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-offs after the second ECO round (run 56, and the rebuild of run 89 in run 92); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6 and 28a3979, runs 56 and 92 | met |
-| core clock, chol | 12.0 ns at ss with OCV | at 0764bcb's RTL: -0.281 ns (TNS -0.973 ns) after placement and -0.416 ns (TNS -0.843 ns) after the clock-tree stage, on placement parasitics (run 97); at 28a3979: -7.855 ns (TNS -1,612.3 ns) at the end of the global-route stage, whose second whole route sent critical nets round the SRAM rows, and -5.927 ns after the setup-repair stage (run 93, stopped before detailed route); -2.698 ns at 1,199 of 21,551 endpoints (TNS -782 ns) in the sign-off of run 85's 16-iteration route before its antenna round and ECO (run 80, scratch); -2.698 ns in the flat timing of the same route; the antenna stage's setup step on that route: -2.698 to -1.331 ns on its own estimate (run 85, not yet routed); -1.319 ns (TNS -157.6 ns) after the setup-repair stage on global-route parasitics (run 78); -2.627 ns in run 71 and -4.203 ns in run 47 (scratch sign-offs of earlier routes) | 0764bcb, run 97; 28a3979, run 93; c306bc5 and fe295ef, runs 80 and 85 | open |
-| hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-offs (runs 56 and 92); chol -0.004 ns at ff at 2 endpoints (load_tdata[20] to u_stream.write_data[84]) before any ECO (run 80, scratch), +0.040 ns at ff in the flat timing of the same route | runs 56 and 80 | met for the partition; open for the top, whose ECO rounds repair hold |
+| core clock, chol | 12.0 ns at ss with OCV | at 1e53deb: -0.373 ns (TNS -9.2 ns) after the setup-repair stage and -1.867 ns (TNS -579.1 ns) at the end of the global-route stage, on global-route parasitics (run 100, scratch, not yet signed off); at 0764bcb with placement at 0.5: -0.416 ns (TNS -0.843 ns) after the clock-tree stage (run 97); the last sign-off of a routed top: -2.698 ns at 1,199 of 21,551 endpoints (TNS -782 ns), on c306bc5's 16-iteration route before its antenna round and ECO (run 80, scratch), and the same in the flat timing of that route | 1e53deb, run 100; 0764bcb, run 97; c306bc5, run 80 | open |
+| hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-offs (runs 56 and 92); chol +0.052 ns at ff after the setup-repair stage on global-route parasitics (1e53deb, run 100), and -0.004 ns at ff at 2 endpoints (load_tdata[20] to u_stream.write_data[84]) in the sign-off of c306bc5's route before any ECO (run 80, scratch) | runs 56, 92, 100 and 80 | met for the partition; open for the top, whose ECO rounds repair hold |
 | insertion delay | at most 6.0 ns from the corner pin | latest top sink 5.887 ns at ss (a diagonal-unit register) and 2.253 ns at ff in the flat timing of run 85's route (run 80, scratch, own check); 5.508 ns after the setup-repair stage on global-route parasitics (run 69); partition port registers at a mean of 1.958 ns inside the partition (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
 | clock skew | within 0.7 ns across the core domain | 0.564 ns at ss and 0.258 ns at ff across both levels, late arrivals, in the flat timing of run 85's route (run 80, scratch, own check); the flow's report read 0.905 ns after the setup-repair stage (run 69), setting early-derated arrivals against late-derated ones; 0.232 ns inside the partition by the sign-off's figure (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
 | clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: the sign-off's clocks check passes on run 85's route (run 80, scratch) and on run 70's (run 71); 8 pins over 150 ps at tt on placement parasitics (run 58) | runs 56 and 80 | met in the sign-off's check at both levels |
-| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow on the new die (runs 40 to 78), 317 detailed-route violations after the 16 iterations of run 85 (295 by the sign-off's count, run 80), 154 after 22 iterations in run 78 and 10 after 30 in run 70 | 1cfffa6 and c306bc5, runs 54, 80 and 85 | met for the partition; open for the top |
+| global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow at 1e53deb (run 100), after 8 and 148 overflows with 0764bcb's placement at 0.5 (runs 97 and 98); 1,040 detailed-route violations after 14 of the 16 iterations of run 100's route, which was still routing at this commit; 295 by the sign-off's count after c306bc5's 16 iterations (run 80) | 1cfffa6, runs 54 and 80; 1e53deb, run 100 | met for the partition; open for the top |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
 | partition starting utilization | 50% (the plan's range 45 to 55%) | 50.2% of the core beside the macros when placement starts, in the floorplan check's database mode on the partition's placed, clock-tree and global-route databases (run 89) | 72b34fb, run 89 | met |
 | floorplan and scan targets (own check) | pin sides, macro orientations, layers, chains; utilization for the partition only | both levels' flow settings pass their targets (flow/targets); the partition's final database of run 89 passes (187 pins on their side, 2 of 2 chains through 2,775 scan flops; checked in run 93); the top's placed databases of run 89 and run 97 pass (181 pins on their sides, 12 of 12 chains through 9,378 scan flops in run 97); the top has no final database yet and no utilization target, since the requirements give a starting utilization for the partition only | 28a3979, run 93; 0764bcb, run 97 | met for the partition; the top's final database not yet checked |
