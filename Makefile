@@ -124,6 +124,22 @@ test-xcheck:
 	  status=$$?; cat build/checks/xcheck_lost_reset.log; \
 	  test $$status -ne 0 && grep -q "^MISS .*load_tready is x" build/checks/xcheck_lost_reset.log
 
+.PHONY: formal test-formal
+
+# Formal proof of diag_unit's registered factor job against its priority rules (tests/formal)
+formal:
+	tests/formal/run.sh diag_job
+
+# An RTL copy whose job register resets to the row job must fail the proof, on the checker's own
+# assertion
+test-formal:
+	@mkdir -p build/checks
+	tests/formal/wrong_job_reset.sh build/checks/formal_wrong_reset_rtl
+	tests/formal/run.sh diag_job build/checks/formal_wrong_reset_rtl build/checks/formal_wrong_reset \
+	  > build/checks/formal_wrong_reset.log 2>&1; \
+	  status=$$?; cat build/checks/formal_wrong_reset.log; \
+	  test $$status -ne 0 && grep -q "^assertion u_job_check.job_matches_rules fails" build/checks/formal_wrong_reset.log
+
 # Scan shift through every chain of a stitched level; chol takes its partitions from mac_quad
 SCAN_STAGE ?= placed
 scan-sim: place
