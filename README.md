@@ -123,9 +123,9 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog,
-Python 3 with NumPy and pytest, the sky130A PDK with the sky130 SRAM macros at `$PDK_ROOT`, and the
-`signoff` command, which is the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS
-counts as signed off.
+SymbiYosys with ABC, Python 3 with NumPy and pytest, the sky130A PDK with the sky130 SRAM macros at
+`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only a `signoff run` that
+ends in SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -136,6 +136,7 @@ counts as signed off.
     make finish LEVEL=chol         # the top, on the partition's views
     make signoff                   # both levels to GDS, the sign-off command and our own scripts
     make xcheck                    # four-state simulation of the RTL after reset
+    make formal                    # proof of the diagonal unit's factor job against its rules
     make scan-sim LEVEL=mac_quad   # scan shift through every chain of the placed partition
     make flat-timing               # both levels flat in OpenSTA, with partition port budgets
     make check-targets LEVEL=chol  # channels, halos and register stages
