@@ -113,6 +113,9 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 98  chol         dab9dcc    global route  --        --         --     148      --      -- / --                038
 99  chol         4a588ce*   global route  -3.945    -707.8     -0.001 0        --      3.96 mm2 / --          038
 100 chol         scratch    detail route  -0.373    -9.181     +0.052 0        1,040   3.99 mm2 / --          038
+101 chol         scratch    detail route  --        --         --     --       595     -- / --                039
+102 chol         scratch    sign-off      -1.654    -300.8     +0.035 --       595     3.99 mm2 / 71,632      039
+103 chol         8486f99    antenna round --        --         --     --       --      -- / --                039
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);
