@@ -92,9 +92,26 @@ state encoding since 7037749. The cause was not looked for in this run.
 
 The levels check reads the partition's sign-off report (run 92, 28a3979), which its own
 configuration ties to the RTL files that it read, the diagonal unit's among them; 0764bcb changed
-those, though not the partition. The partition's sign-off was started again at 8486f99 in the main
-build (``signoff run signoff/mac_quad.toml -j 6 --out build/signoff/mac_quad``, run 104 in the
-index once it ends).
+those, though not the partition. The partition's sign-off ran again at 8486f99 in the main build, on
+run 89's unchanged database (``signoff run signoff/mac_quad.toml -j 6 --out
+build/signoff/mac_quad``, run 104). Setup +0.166 ns at ss and hold +0.072 ns at ff as before, drc,
+lvs, mutants (one survivor in control logic, as before) and the rest pass, but gatesim fails:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 6 items passed, 356 s
+           fail synth/test=workload: fails from seed3: %Fatal: diag_unit.sv:1267: Assertion failed
+             in chol_tb.dut.u_diag: diag_unit job 1 where the priority rules give 0
+   SIGNOFF FAIL mac_quad (not signed off): 27 passed; failed: gatesim
+
+The partition's gate simulation runs the top's bench with the top's RTL around the partition's
+netlists, from all ones and from three random starts. From seed3 every run stops at 6 ns, the first
+clock edge. The diagonal unit's reset comes from a two-flop synchronizer; the bench holds
+core_rst_n low from time 0, so no falling edge clears the synchronizer before that edge, and its
+random contents give the unit a released reset on random registers, where the check compares the
+job register with its rules. The check came with 0764bcb, after run 92. The hardware's registers
+mean nothing before the first reset either; the check, not the design, is what fails here, but it
+stands as a listed miss (mac_quad:gatesim) until it is changed and the partition signed off again.
 
 The final database passes the floorplan check (``make -o place check-floorplan LEVEL=chol
 BUILD_DIR=build/chol CHECK_STAGE=final``): 181 pins on their sides, every macro, halo and soft
