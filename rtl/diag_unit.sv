@@ -1262,8 +1262,15 @@ module diag_unit (
     end
   end
 
+  // The check starts after a clock edge has seen the reset: before the first reset the registers,
+  // and the synchronized reset itself, hold whatever the simulation started them with.
+  logic job_check_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (core_rst_n && job != job_rule) begin
+    if (!core_rst_n) begin
+      job_check_armed <= 1'b1;
+    end
+    if (core_rst_n && job_check_armed && job != job_rule) begin
       $fatal(1, "diag_unit job %0d where the priority rules give %0d", job, job_rule);
     end
   end
