@@ -1,4 +1,4 @@
-Runs 101 to 103: the current top routed, taken to its finish stage and signed off as it stands
+Runs 101 to 105: the current top routed, taken to its finish stage and signed off as it stands
 =============================================================================================
 
 The top at 1e53deb (run 100) ended its setup-repair stage at -0.373 ns on global-route parasitics.
@@ -110,8 +110,21 @@ clock edge. The diagonal unit's reset comes from a two-flop synchronizer; the be
 core_rst_n low from time 0, so no falling edge clears the synchronizer before that edge, and its
 random contents give the unit a released reset on random registers, where the check compares the
 job register with its rules. The check came with 0764bcb, after run 92. The hardware's registers
-mean nothing before the first reset either; the check, not the design, is what fails here, but it
-stands as a listed miss (mac_quad:gatesim) until it is changed and the partition signed off again.
+mean nothing before the first reset either; the check, not the design, failed here.
+
+The check now starts after the first clock edge that sees the reset (a flag with an initial value
+of 0, set by such an edge, inside the block that synthesis leaves out). Synthesis of the top at
+that RTL gives the same netlist to the byte (sha1 d11211a1 for both), so the top's stages keep
+their stamps. The partition's sign-off at that RTL, in the main build on the same database (run
+105): gatesim 6 of 6 items, and
+
+.. code-block:: text
+
+   figures: bench_factor_cycles=3521 bench_update_cycles=32 synth_cells=25801 ...
+     power_mw=24.667 period_ns=12 setup_slack_ns=0.16633 hold_slack_ns=0.071893 ...
+   SIGNOFF PASS mac_quad: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The top's levels check has not been run against this report.
 
 The final database passes the floorplan check (``make -o place check-floorplan LEVEL=chol
 BUILD_DIR=build/chol CHECK_STAGE=final``): 181 pins on their sides, every macro, halo and soft

@@ -117,6 +117,7 @@ run level        commit     stage reached WNS (ns)  TNS (ns)   hold   overflow D
 102 chol         scratch    sign-off      -1.654    -300.8     +0.035 --       595     3.99 mm2 / 71,632      039
 103 chol         8486f99    antenna round --        --         --     --       --      -- / --                039
 104 mac_quad     8486f99    sign-off      +0.166    0          +0.072 --       0       207,070 um2 / 26,883   039
+105 mac_quad     1e5b5fa    sign-off      +0.166    0          +0.072 --       0       207,070 um2 / 26,883   039
 === ============ ========== ============= ========= ========== ====== ======== ======= ====================== =========
 
 Area is the cell area after scan replacement (mac_quad) or the design area with macros (chol);

@@ -28,16 +28,18 @@ The partition placed with its four row regions reaching down to a 20 um band alo
 The partition routed, after its second ECO round (run 54, scratch checkout of commit 1cfffa6,
 signed off as run 56).
 
-**Status: the partition was signed off at 28a3979, the top is not.** The partition's sign-off passes: SIGNOFF
+**Status: the partition is signed off, the top is not.** The partition's sign-off passes: SIGNOFF
 PASS with the lock compared (run 56, on run 54's database in a scratch checkout of 1cfffa6), setup
 met by 0.166 ns at ss and hold by 0.072 ns at ff, and again at the RTL of the top's unload register
 slice in the main build (run 76). The main build of this machine, which held
 no earlier build, rebuilt the partition from its sources and signed it off again with the same
-figures (run 92, SIGNOFF PASS at 28a3979). Its sign-off again at 8486f99, on the same database
-(run 104), fails only gatesim: the partition's gate simulation runs the top's bench with the
+figures (run 92, SIGNOFF PASS at 28a3979). Signed off again on the same database at 8486f99
+(run 104), it failed only gatesim: the partition's gate simulation runs the top's bench with the
 top's RTL, and from one of its three random starts the simulation-only check of the diagonal
-unit's factor job (0764bcb) fires at the first clock edge, before any reset has reached the
-registers, on random register contents. Every other check passes, with the same slack.
+unit's factor job fired at the first clock edge, before any reset had reached the registers. The
+check now starts after the first edge that sees the reset (synthesis unchanged: the same netlist
+to the byte), and the partition's sign-off at that RTL passes: SIGNOFF PASS, setup +0.166 ns at
+ss and hold +0.072 ns at ff (run 105, main build, 1e5b5fa).
 
 The top is not signed off. Its current build (1e53deb's settings, run 100) places the middle
 channel's logic at a density of 0.40 with the first 80 um of each SRAM gap's mouth kept free,
