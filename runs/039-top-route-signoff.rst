@@ -128,8 +128,23 @@ The top's levels check has not been run against this report.
 
 The final database passes the floorplan check (``make -o place check-floorplan LEVEL=chol
 BUILD_DIR=build/chol CHECK_STAGE=final``): 181 pins on their sides, every macro, halo and soft
-blockage, 12 of 12 chains through 9,378 scan flops. The scan shift on the final netlist and the
-flat timing of both levels were running when this record was written.
+blockage, 12 of 12 chains through 9,378 scan flops. The scan shift on the final netlist (``make
+-o place scan-sim LEVEL=chol BUILD_DIR=build/chol SCAN_STAGE=final``, 26 minutes in Icarus) passes
+all 12 chains. The flat timing of both levels (``make flat-timing``) misses 6 of 34 items:
+
+.. code-block:: text
+
+   MISS func ss_100C_1v60 setup: WNS -1.655 ns, TNS -294.962 ns, 617 violators
+   PASS func ss_100C_1v60 hold: WNS 0.282 ns, TNS 0.000 ns, 0 violators
+   MISS func ss_100C_1v60 budgets: 736 ports timed, worst u_quad_sw/scan_out[1] (output, hold
+        outside) -0.481 ns, 47 negative, 12 not timed
+   PASS func ss_100C_1v60 core_clk latency: 5.783 ns at u_operands.op_a_ne[62]$_DFF_P_/CLK, limit 6.0 ns
+   PASS func ss_100C_1v60 core_clk skew: 0.605 ns, limit 0.7 ns
+   MISS shift ss_100C_1v60 setup: WNS -0.718 ns, TNS -60.802 ns, 214 violators
+   PASS func ff_n40C_1v95 hold: WNS 0.035 ns, TNS 0.000 ns, 0 violators
+   MISS func ff_n40C_1v95 budgets: ... -0.137 ns, 33 negative, 12 not timed
+   PASS func ff_n40C_1v95 core_clk skew: 0.211 ns, limit 0.7 ns
+   (and the shift ff budgets as at func ff)
 
 The antenna round in the main build (run 103)
 ---------------------------------------------

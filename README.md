@@ -84,8 +84,8 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | core clock, mac_quad | 12.0 ns at ss with OCV | +0.166 ns at ss in the passing sign-offs after the second ECO round (run 56, and the rebuild of run 89 in run 92); +0.167 ns after one round (run 51); -0.108 ns before the ECO (run 42) | 1cfffa6 and 28a3979, runs 56 and 92 | met |
 | core clock, chol | 12.0 ns at ss with OCV | sign-off of the routed top before its antenna round and ECO: -1.654 ns in func mode at 624 of 21,715 endpoints (TNS -300.8 ns), worst u_diag.factor_phase[0] to u_diag.factor_issue_b[11] (run 102, scratch, on run 101's route); -0.373 ns (TNS -9.2 ns) after the setup-repair stage on global-route parasitics (run 100); the shift mode's reset paths miss by 0.778 ns (setup) and 0.706 ns (recovery, 233 endpoints) | 1e53deb's settings, runs 100 to 102 | open |
 | hold | met at ff | mac_quad +0.072 ns at ff in the passing sign-offs (runs 56 and 92); chol +0.035 ns at ff in both modes in the sign-off of the routed top before its antenna round and ECO (run 102, scratch; the flow's own report on the same database reads -0.013 ns) | runs 56, 92 and 102 | met in sign-off at both levels; the top's ECO rounds have not run |
-| insertion delay | at most 6.0 ns from the corner pin | latest top sink 5.887 ns at ss (a diagonal-unit register) and 2.253 ns at ff in the flat timing of run 85's route (run 80, scratch, own check); 5.508 ns after the setup-repair stage on global-route parasitics (run 69); partition port registers at a mean of 1.958 ns inside the partition (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
-| clock skew | within 0.7 ns across the core domain | 0.564 ns at ss and 0.258 ns at ff across both levels, late arrivals, in the flat timing of run 85's route (run 80, scratch, own check); the flow's report read 0.905 ns after the setup-repair stage (run 69), setting early-derated arrivals against late-derated ones; 0.232 ns inside the partition by the sign-off's figure (run 42) | c306bc5, run 80 | met on a routed top before its antenna round and ECO |
+| insertion delay | at most 6.0 ns from the corner pin | latest top sink 5.783 ns at ss (u_operands.op_a_ne[62]) and 2.180 ns at ff in the flat timing of run 101's route (run 102, scratch, own check); partition port registers at a mean of 1.958 ns inside the partition (run 42) | run 102 | met on a routed top before its antenna round and ECO |
+| clock skew | within 0.7 ns across the core domain | 0.605 ns at ss and 0.211 ns at ff across both levels, late arrivals, in the flat timing of run 101's route (run 102, scratch, own check); 0.232 ns inside the partition by the sign-off's figure (run 42) | run 102 | met on a routed top before its antenna round and ECO |
 | clock-pin slew | at most 150 ps at tt (sign-off's clocks check); the requirements ask for the tree to meet it at the slow corner | mac_quad passes (run 56); chol: the sign-off's clocks check passes on run 85's route (run 80, scratch) and on run 70's (run 71); 8 pins over 150 ps at tt on placement parasitics (run 58) | runs 56 and 80 | met in the sign-off's check at both levels |
 | global route | no overflow | mac_quad: 0 overflow (run 37), 0 route violations after both ECO rounds (run 54); chol: 0 overflow (run 100); its 17-pass detailed route left 595 violations (run 101), 557 by the sign-off's routing check (run 102) | 1cfffa6, run 54; 1e53deb's settings, runs 100 to 102 | met for the partition; open for the top's detailed route |
 | partition channels | at most 40 um | 39.56 um | c87faaf | met |
@@ -100,9 +100,9 @@ wires, and figures that depend on the SRAMs rest on their typical-only model and
 | bench on RTL | every run passes | 15 of 15 runs (`signoff run`, lock, design and bench only), with the waiting unload sink | 3a84cfe, run 66 | met |
 | coverage | 90% of lines and branches | mac_quad 100% and 97.5% (002eab1, run 14); chol 99.2% and 97.7% | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
 | mutants | 26 of 30 and 14 of 20 | mac_quad 28 of 30 and 19 of 20 (002eab1, run 14); chol 27 of 30 and 19 of 20, and the one surviving hand mutant of the unload slice now caught | 3a84cfe, run 66, `signoff run` coverage and mutants only | met |
-| scan chains | shift through every chain | chol 12 of 12 pass on the final netlist of run 85's route (own script, 3,149 flops, run 80, scratch); mac_quad 2 of 2 pass on the final netlist after the second ECO round (1,387 and 1,388 flops, run 54) | 1cfffa6 and c306bc5, runs 54 and 80 | met at both levels; the top not yet after its antenna round and ECO |
+| scan chains | shift through every chain | chol 12 of 12 pass on the final netlist of run 101's route (own script, run 102, scratch); mac_quad 2 of 2 pass on the final netlist after the second ECO round (1,387 and 1,388 flops, run 54) | 1cfffa6, run 54; run 102 | met at both levels; the top not yet after its antenna round and ECO |
 | control outputs after reset | no unknown | pass (own four-state script) | e83a820 | met |
-| flat timing, partition port budgets | non-negative in all four placements | on run 85's route and the partition's final views (run 80, scratch): 13 of 736 partition ports outside their budgets at ss, worst u_quad_sw/scan_out[1] (hold outside the partition) -0.349 ns, 12 not timed; setup -2.698 ns (func) and -0.874 ns (shift) at ss; hold +0.316 ns at ss and +0.040 ns at ff | c306bc5, run 80 | open |
+| flat timing, partition port budgets | non-negative in all four placements | on run 101's route and the partition's final views (run 102, scratch): 47 of 736 partition ports outside their budgets at ss and 33 at ff, worst u_quad_sw/scan_out[1] (hold outside the partition) -0.481 ns at ss, 12 not timed; setup -1.655 ns (func, 617 endpoints) and -0.718 ns (shift) at ss; hold +0.282 ns at ss and +0.035 ns at ff | run 102 | open |
 | static IR drop | 3% per rail, 1.5% per level | mac_quad passes in the sign-off's ir (runs 51 and 56); chol 0.69% on VPWR and 0.66% on VGND in the sign-off's ir on run 101's route, with the workload's power (run 102, scratch; SRAM power from the typical-only model, an estimate) | runs 56 and 102 | met at both levels; the top's figure is an estimate |
 | DRC, LVS, antennas | clean | mac_quad: the sign-off's drc, lvs, routing, antenna and electrical checks pass after the second ECO round (run 56); chol, run 101's route before its antenna round and ECO (run 102, scratch, drc not run): 557 routing violations (293 met1 shorts, 176 met1 spacing), 54 shorts in lvs, 1,716 nets over the antenna rule; electrical passes; the antenna round of that route (run 103) had not ended at this commit | 1cfffa6, run 56; runs 101 to 103 | met for the partition; open for the top |
 
