@@ -151,7 +151,11 @@ The antenna round in the main build (run 103)
 
 The databases of run 101 were copied into the main build and stamped against 8486f99's files,
 and ``make finish LEVEL=chol BUILD_DIR=build/chol NUM_THREADS=8`` started at the antenna stage
-(flow/antenna_top.tcl) at 02:17. It had not ended when this record was written.
+(flow/antenna_top.tcl) at 02:17. Its setup step, on the routed wires' extraction, took setup at ss
+from -1.654 ns (TNS -607.5 ns) to -0.676 ns (TNS -16.2 ns), with 227 cells added, 509 resized and
+22 removed; the round placed 6,712 diodes and routes 4,005 nets again, and its detailed route stood
+at 29,709 violations after its fourth iteration (102,176 after the first) when this record was
+written. It had not ended, and the ECO rounds and finish stage after it have not run.
 
 The factor job's formal proof
 -----------------------------
